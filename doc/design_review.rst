@@ -1,0 +1,105 @@
+==============================
+Farmington-IRC Design Review
+==============================
+
+1 Scope
+=======
+
+The plan of Farmington-IRC was reviewed before design work began, from the
+requirements and the plan alone. Each finding was worked through a
+concrete case, checked against the plan and the kit, and the plan was
+corrected before the RTL was written. A second review of the corrected
+plan found five further cases. This document keeps the result.
+Each finding names the testbench run or sign-off check that covers it.
+The testbench runs are named by their plusargs (+test=NAME).
+
+
+2 First Review
+==============
+
+The findings of the first review are listed in the following table.
+
+====  ================================================  ========  ================================================  ================================================
+No.   Failing case                                      Severity  Fix, or reason for none                           Covered by
+====  ================================================  ========  ================================================  ================================================
+R1    Egress ready registered at the pin: egr_ready     serious   The output registers load under egr_ready         +test=egress, with egr_ready random, toggling
+      falls in cycle t, the output registers load at              straight from the pin (about 150 enables, about   every cycle, raised only after egr_valid and
+      t+1 from the ready of t-1, and the beat on the              200 ps at SS). A two-entry skid buffer ahead of   following egr_valid (no beat lost, repeated or
+      pins is lost. Waiting for each registered                   them covers the registered ready upstream.        reordered). Sign-off timing of the egr_* ports
+      confirmation gives 430 M beats/s, below the 489                                                               at SS.
+      M beats/s needed.
+R2    One header queue per site pairs across carriers:  serious   One queue per carrier and site over the site's    +test=skew, with opposite carrier orders at the
+      with opposite carrier orders at the two sites               free list of 32 slots. Records pair only          two sites and skews 140 ns apart per carrier, no
+      the heads never match and every second record is            within a carrier.                                 drop expected.
+      dropped.
+R3    Skew overflow: with 4 us of skew one site fills   serious   Every record is stamped with its arrival cycle.   +test=skew at 4 us of skew, no drop expected.
+      its 32 slots 60 cycles before its first partner             An unmatched head is dropped once its age passes  +test=drops at 4.5 us on one slice and with site
+      arrives, so a drop-when-full rule loses good                3,520 cycles (4 us plus the credit loop), slot    B silent on another (drops counted, every result
+      records. Without such a rule a silent site                  and credit returned, whether or not the buffer    of the other slices delivered).
+      stalls the ingress for every carrier.                       is full. Paired records are never dropped. Every
+                                                                  drop is counted.
+R4    A reset of one side leaves the ingress FIFO       serious   Each side's reset is synchronized into the other  +test=resets: each reset alone and all together
+      inconsistent: the write pointer jumps three Gray            side, both pointer sets stay clear until both     in mid-traffic, core and link reset at six
+      bits at once and stale entries are replayed.                sides have left reset, and s_axis_tready is low   offsets across a pointer transfer, every pulse
+      With core reset alone, s_axis_tready stays high             while either reset is asserted. The minimum       at the minimum length, and an AXI4-Lite access
+      while the logic behind it is in reset.                      reset length is 40 ns.                            in the first cycle after each reset ends.
+R5    A map change strands records that later pair      serious   The age limit removes stranded records within     +test=remap, which unmaps and remaps two
+      wrongly with a new record of the same carrier,              4.09 us, and map changes take effect at a record  carriers while site A leads by 3 us, resumes at
+      RB and group.                                               boundary in the header decode.                    the stranded slot positions, and moves a carrier
+                                                                                                                    to another slice, checking that no result pairs
+                                                                                                                    records of different slots.
+R6    Event counters on ctl_clk miss core_clk pulses:   serious   The counters run on core_clk in the top, and the  +test=events, with drops on consecutive core_clk
+      a one-cycle pulse at an odd core_clk edge falls             register file reads them over the synchronous     cycles and results of every slice at once,
+      between two ctl_clk edges, so up to half the                core-to-ctl path.                                 checking exact counts and the counter clear.
+      events are lost.
+R7    Arbitration over the pipelined collector loses    serious   Grants are issued ahead from each column's round  +test=workload with all eight slices busy and
+      throughput: if each grant waits for the previous            trip (11 - 2c cycles), only while the output      egr_ready high, egress occupancy checked against
+      result's last beat, a result costs 15 cycles and            FIFO has room for every beat in flight (21        the offered load and the 56.9% mission load.
+      the egress caps at 53.3%, below its 56.9% load.             beats).
+R8    The throughput figure cannot be met at the        minor     The workload run offers records at the full       +test=workload, figure rb_interval_cycles
+      mission rate: results then leave every 112.5                ingress rate, so the slice is the bottleneck,     against the goal of at most 104.
+      cycles however fast the slice is.                           and the figure is the mean result interval of
+                                                                  one slice.
+R9    A pivot at or below zero breaks the reciprocal,   serious   A pivot at or below 256 (2^-6) is replaced by     +test=workload (every twelfth RB) and
+      whose normalization and seed table have no                  256, and the result's floor flag is set. The      +test=events, with cases of a first pivot of
+      defined result. The joint covariance need not be            reference model matches bit for bit.              zero, at the floor, just above it and negative,
+      positive definite, because the cross block comes                                                              and of indefinite joint matrices, compared with
+      from 8-bit sketches.                                                                                          the reference model.
+R10   The ctl_clk and core_clk trees are unbalanced     minor     The ctl_clk tree gets a root delay matched to     Sign-off hold on ctl-to-core paths at SS and FF,
+      (about 300 ps against 100 ps of insertion), so              core_clk's insertion at the crossing registers.   and the project's skew script at SS and FF.
+      every ctl-to-core bit would need about 200 ps of
+      hold delay.
+R11   NUM_CMUL chosen by cell count may change the      minor     The rule stands, because one to three             The first synthesis record of the slice.
+      carriers per slice: if 2 synthesizes well above             multipliers are accepted. The carriers per slice
+      27,000 cells, 1 is chosen, which needs at least             and the throughput goal follow the chosen value,
+      168 cycles per RB and serves one carrier.                   and each value's count is recorded in the
+                                                                  specification.
+====  ================================================  ========  ================================================  ================================================
+
+
+3 Second Review
+===============
+
+The findings of the second review are listed in the following table.
+
+====  ================================================  ========  ================================================  ================================================
+No.   Failing case                                      Outcome   Fix                                               Covered by
+====  ================================================  ========  ================================================  ================================================
+S1    After a map change, or a reset with skewed        fixed     When the two heads of a carrier differ, the head  +test=remap (the sites resume at the stranded
+      sites, the two queues of a carrier hold records             that is earlier in slot order is dropped at       positions) and +test=resets (resets in mid-
+      of different slots, and their heads never match             once, with seq = group x 273 + rb modulo 1,911.   traffic with skewed sites).
+      again.
+S2    Egress hangs with a receiver that waits for       fixed     The output registers load when egr_ready is high  +test=egress, with egr_ready raised only after
+      egr_valid before raising egr_ready, because the             or egr_valid is low.                              egr_valid and with egr_ready following
+      output registers load only under egr_ready.                                                                   egr_valid.
+S3    Egress back-pressure fills the slices with        fixed     The aligner's arrival clock stops in every slice  +test=backpressure: egr_ready held low for 2 us
+      paired records, the ingress stalls, and good                while the header decode waits for a credit of a   with 3.9 us of skew, ingress held, no drop
+      records that wait for their partners age out.               slice that holds paired records (bcast_hold).     expected.
+S4    The 371.6 ps egress budget leaves out the         open      The egress output registers are clocked from a    Sign-off timing of the egr_* ports after the
+      insertion delay of the output registers' clock.             short branch taken early from the core_clk tree.  clock tree is built. Open until the clock tree
+                                                                                                                    is built.
+S5    A write of DIAG_LOAD or SKETCH_SCALE in the       fixed     A slice samples both settings once per RB, when   +test=config, with settings written in mid-
+      middle of an RB gives a result that mixes old               its pair stream delivers word 0.                  traffic and every result matched to exactly one
+      and new settings.                                                                                             setting.
+====  ================================================  ========  ================================================  ================================================
+

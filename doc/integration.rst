@@ -1,0 +1,120 @@
+===================================
+Farmington-IRC Chip Integration
+===================================
+
+1 Block
+=======
+
+irc_top is delivered as a hard macro of about 570 x 228 um on ASAP7. It
+contains eight hardened irc_slice instances and 32 fakeram7_128x64
+macros. It routes signals on M1 to M7 and needs its supply from an M8 and
+M9 mesh above it. The ingress pins are on the west edge, the egress pins
+on the east edge, the AXI4-Lite pins with core_clk, ctl_clk and their
+resets on the north edge around its centre, and the scan pins on the south
+edge. Port functions and timing are given in the Farmington-IRC Interface
+Specification and the Farmington-IRC Specification, section 16.
+
+
+2 Hand-off Views
+================
+
+The views handed to chip integration are listed in the following table.
+They are built from a clean checkout of the repository.
+
+================  =======================================  ================================================
+View              Levels                                   Content
+================  =======================================  ================================================
+GDS               irc_slice, irc_top (slices merged)       final layout
+LEF               irc_slice, irc_top                       abstract with pins, blockages and supply pins
+Liberty           irc_slice, irc_top                       timing model per corner, slow (SS) and fast (FF)
+netlist           irc_slice, irc_top                       routed Verilog netlist with scan chains stitched
+SPEF              irc_slice, irc_top                       extracted parasitics per corner
+SDC               irc_slice, irc_top                       one file per mode, func and scan
+================  =======================================  ================================================
+
+The Liberty views are written from constraints without the driving-cell
+lines, one corner per session, so that each view holds its own corner's
+arcs. The SRAM macro has a typical view only, so every timing figure that
+includes it is an estimate derated by 10%.
+
+
+3 Clocks
+========
+
+The chip must provide the three clocks listed in the following table.
+
+=========  ===========  ================  ==============================================================
+Clock      Period (ns)  Pin edge          Requirement
+=========  ===========  ================  ==============================================================
+core_clk   1.162574     north, centre     860.16 MHz, seven times 122.88 MHz
+ctl_clk    2.325149     north, centre     core_clk divided by two, rising on every second core_clk
+                                          rising edge, from the same source
+link_clk   2.560        west              390.625 MHz from the MAC, no phase relation to core_clk
+=========  ===========  ================  ==============================================================
+
+ctl_clk is timed as a clock generated from core_clk, so any skew between
+the two pins comes out of the timing margins of the paths between the
+register file and the core, and the chip's clock controller must deliver
+the two in phase. Inside the block the ctl_clk tree is balanced against
+the core_clk insertion at the registers that cross between the two. In
+scan mode all three pins carry the 100 MHz shift clock.
+
+
+4 Resets
+========
+
+Each clock has its own active-low reset pin (core_rst_n, ctl_rst_n,
+link_rst_n). A reset may be asserted asynchronously and must stay asserted
+for at least 40 ns. Its release is synchronized inside the block, so it
+needs no relation to any clock. The resets may be applied alone or
+together, in any order. The effect of each reset alone is given in the
+Farmington-IRC Specification, section 13.
+
+The configuration registers are cleared by ctl_rst_n only. A core reset
+alone keeps the configuration and clears the event counters, and a link
+reset alone keeps both. While link_rst_n or core_rst_n is asserted, and
+for two link_clk edges after both are released, s_axis_tready is low.
+
+
+5 Power
+=======
+
+The block has one supply (VDD) and one ground (VSS). The static IR-drop
+limit of 3% per rail is divided as 2% in the top and 1% in the slices, so
+the chip's grid must deliver the supply to the block's M9 mesh with no
+more drop than the chip's own share allows. Each of the 32 SRAM macros is
+counted at 3 mW at full activity, 96 mW in all. This is an estimate,
+because the macro has no characterized power.
+
+
+6 Scan
+======
+
+The block uses full scan with muxed scan flops. The top has 10 chains on
+scan_in[9:0] and scan_out[9:0], and each chain stays within one clock
+domain. Each slice has four chains of its own. scan_en selects shift, and
+test_mode must be high for the whole test. test_mode bypasses the reset
+synchronizers, so the reset pins act directly, and it turns every clock
+gate on. In functional operation both
+scan_en and test_mode must be held low. Shift runs at 100 MHz on all three
+clock pins.
+
+
+7 Known Limitations
+===================
+
+The following limits apply to the delivered block.
+
+* The SRAM macro's timing and power are typical-only estimates. Timing
+  derates the macro by 10%.
+* A record whose partner arrives more than 3,520 core_clk cycles (4.09 us)
+  later is dropped and counted. The cycles are not counted while the
+  ingress is held by a slice that is busy with paired records.
+* A pivot at or below 2^-6 is replaced by 2^-6, and the result is flagged
+  in egr_tag bit 16. The factors of such a result are not those of the
+  given covariance.
+* Results of different slices leave in round-robin order, not in the
+  order in which their records arrived.
+* The SRAM contents are not cleared by reset.
+* Carriers are assigned to slices by the carrier map. At NUM_CMUL = 2 a
+  slice serves at most two carriers at the full update rate.

@@ -1,0 +1,884 @@
+=============================
+Farmington-IRC Specification
+=============================
+
+1 Description
+=============
+
+Farmington-IRC is the uplink interference-rejection engine of a C-RAN hub
+that serves two-site clusters of four-antenna sites. For every resource
+block (RB) and two-symbol group, each site sends one record that holds its
+local 4x4 interference-plus-noise covariance and a sketch of four
+block-scaled projected sample vectors. The engine pairs the two records of
+an RB, forms the joint 8x8 Hermitian covariance
+
+.. math::
+
+   R = \left[\begin{matrix} R_A + dI & C \\ C^H & R_B + dI \end{matrix}\right]
+
+where C is the cross block formed from the two sketches and d is the
+diagonal loading, factors it as R = L D L^H with L unit lower triangular,
+and returns the inverse factor L^-1 together with the inverse pivots 1/d_i.
+The equalizer cluster uses these factors to whiten the joint received
+signal.
+
+The design is built on ASAP7 for 860.16 MHz, seven times the 122.88 MHz
+NR sample rate. Every alignment buffer is built from fakeram7_128x64 macros,
+because the 256x64 macro of the original plan has been withdrawn from the
+kit.
+
+
+2 Levels and Names
+==================
+
+The design has two levels. The slice is hardened once and placed eight
+times under the top, which holds the common logic. The levels are listed
+in the following table.
+
+=========  =========  ==========================  ===============  ===============
+Level      Module     Instances                   Cell estimate    Sign-off name
+=========  =========  ==========================  ===============  ===============
+slice      irc_slice  u_slice0 to u_slice7        27,000 each      irc_slice
+top        irc_top    1                           12,000 own       irc_top
+=========  =========  ==========================  ===============  ===============
+
+The slice has one parameter, NUM_CMUL, the number of complex multipliers in
+its LDL engine. Its default is 2 and values from 1 to 3 are accepted. The
+top instantiates every slice without a parameter override, so the slice's
+default is the value that is built. NUM_CMUL is fixed by the first
+synthesis of the slice, to the value whose cell count comes nearest
+27,000. At NUM_CMUL = 2 a slice serves two carriers. If another value is
+chosen, its cell count and that of each other value are recorded in this
+section, and the carriers per slice and the throughput limit of section 3
+are revised with it.
+
+Carriers are assigned to slices by the carrier map (Farmington-IRC
+Interface Specification, section 6). At reset, carriers 2s and 2s+1 are
+served by slice s.
+
+The units of each level are listed in the following tables, in the order
+in which data passes through them.
+
+=====================  =========================  ==============================================
+Top unit               Clock                      Function
+=====================  =========================  ==============================================
+ingress FIFO           link_clk to core_clk       8 entries of tdata, tuser and tlast
+header decode          core_clk                   256-to-128 width change, map lookup, drops,
+                                                  credit counters
+broadcast pipeline     core_clk                   one register stage per slice column
+credit return          core_clk                   one register stage per column, east to west
+result collector       core_clk                   one 128-bit stage per column, west to east
+egress arbiter         core_clk                   grant schedule, output FIFO, skid buffer,
+                                                  output registers
+event counters         core_clk                   32-bit counters of section 10
+register file          ctl_clk                    AXI4-Lite slave
+reset synchronizers    each clock                 one per reset pin, plus cross-domain copies
+=====================  =========================  ==============================================
+
+=====================  ==============================================================
+Slice unit             Function
+=====================  ==============================================================
+site buffer A and B    32 records per site on two fakeram7_128x64 banks each,
+                       headers in flops
+aligner                per-carrier queues, pairing, order and age drops, credits
+joint load             cross-covariance array and forming of the joint matrix
+LDL engine             matrix store of two contexts, NUM_CMUL complex multipliers,
+                       pivot reciprocal, inverse factor
+output formatter       one result buffer, eight beats per request
+=====================  ==============================================================
+
+
+3 Data Rates and Cycle Budgets
+==============================
+
+A carrier of 100 MHz has 273 RBs, and every RB is updated seven times per
+0.5 ms slot, once per two-symbol group. A slice that serves two carriers
+therefore receives
+
+.. math::
+
+   2 \times 273 \times 7 = 3{,}822 \text{ RBs per slot.}
+
+A slot lasts 0.5 ms x 860.16 MHz = 430,080 core_clk cycles, so the slice
+has 430,080 / 3,822 = 112.5 cycles per RB. With NUM_CMUL = 2 the slice
+must accept a new RB every 104 cycles or fewer, which leaves 7.6% spare
+against 112.5. This limit is the figure rb_interval_cycles of the
+testbench's workload run, which offers records at the full ingress rate so
+that the slice, and not the offered load, sets the interval.
+
+The loads on the top's interfaces follow from 16 carriers and two sites,
+that is 61,152 records and 30,576 results per slot. They are given in the
+following table.
+
+=======================  =====  =========  ====================  ======
+Interface                Width  Clock      Beats                 Load
+=======================  =====  =========  ====================  ======
+ingress (AXI4-Stream)    256    link_clk   2 per site record     62.6%
+broadcast bus            128    core_clk   4 per site record     56.9%
+egress (valid/ready)     128    core_clk   8 per result          56.9%
+=======================  =====  =========  ====================  ======
+
+The ingress carries 122.3 M records/s in 244.6 M beats/s against
+390.625 MHz. The broadcast bus and the egress each carry 489.2 M beats/s
+against 860.16 MHz.
+
+
+4 Record and Result Formats
+===========================
+
+A site record is 512 bits and arrives as two 256-bit ingress beats. Beat 0
+holds the site's covariance R_A or R_B as 16 signed 16-bit codes, the four
+real diagonal entries and the six complex entries above the diagonal.
+Beat 1 holds the sketch, four vectors of four complex samples with 8-bit
+real and imaginary parts. The header travels in s_axis_tuser with beat 0
+and gives the site, the carrier (0 to 15), the RB (0 to 272), the group
+(0 to 6) and one 4-bit block exponent per sketch vector. Inside the chip
+the record is kept as eight 64-bit words, words 0 to 3 for the covariance
+and words 4 to 7 for sketch vectors 0 to 3.
+
+A result is 1,024 bits and leaves as eight 128-bit beats. It holds the 28
+complex entries of L^-1 below the diagonal in column-major order, followed
+by the eight inverse pivots. A 20-bit tag accompanies every beat and names
+the RB, group, carrier and slice, and carries the pivot floor flag.
+
+The bit positions of every field are given in the Farmington-IRC Interface
+Specification, section 4.
+
+
+5 Number Formats, Rounding and Saturation
+=========================================
+
+All arithmetic is on integer codes, and the reference model of the slice
+arithmetic follows these rules bit for bit. The formats are listed in the
+following table.
+
+===========================  ====================  ==========================
+Quantity                     Format                Code of 1.0
+===========================  ====================  ==========================
+covariance R_A, R_B          signed Q1.15          32768 (not reachable)
+sketch samples               signed Q1.7           128 (not reachable)
+block exponents e_v          unsigned, 0 to 15     not applicable
+diagonal loading d           unsigned Q1.15        32768
+sketch scaling s             unsigned Q4.12        4096
+engine format E (C, M, A)    signed Q2.14          16384
+L and X = L^-1               signed Q4.12          4096
+inverse pivots               unsigned Q7.9         512
+===========================  ====================  ==========================
+
+Rounding is round half up on the arithmetic value, and every stored value
+saturates to 16 bits. With x an integer and s a shift,
+
+.. math::
+
+   \mathrm{rnd}(x, s) = \left\lfloor \frac{x + 2^{s-1}}{2^s} \right\rfloor
+   \quad (s > 0), \qquad \mathrm{rnd}(x, 0) = x
+
+.. math::
+
+   x \ggg s = \left\lfloor \frac{x}{2^s} \right\rfloor, \qquad
+   \mathrm{sat16}(x) = \min(\max(x, -32768), 32767)
+
+A Q1.15 code x is converted to format E by e(x) = rnd(x, 1). The conjugate
+of a stored complex value z = (re, im) is conj(z) = (re, sat16(-im)).
+Products inside the elimination use the exact conjugate, without
+saturation.
+
+
+6 Cross Block and Joint Matrix
+==============================
+
+6.1 Cross block
+---------------
+
+The cross block C is 4x4 complex, with row p for antenna p of site A and
+column q for antenna q of site B. For sketch vector v, let a be sample p
+of site A's vector v and b sample q of site B's vector v, and let
+sh_v = e_v(A) + e_v(B). Each vector contributes a times conj(b), shifted
+right by sh_v:
+
+.. math::
+
+   t_{re} = (a_{re} b_{re} + a_{im} b_{im}) \ggg sh_v, \qquad
+   t_{im} = (a_{im} b_{re} - a_{re} b_{im}) \ggg sh_v
+
+The four terms are summed separately for the real and imaginary parts, and
+the sums are scaled by the sketch scaling s:
+
+.. math::
+
+   C_{pq} = \mathrm{sat16}(\mathrm{rnd}(\textstyle\sum_v t \cdot s,\ 11))
+
+The cross-covariance array has four complex multiply-accumulate cells. It
+forms one row of one vector's products per cycle, so the block takes
+16 cycles per RB.
+
+6.2 Joint matrix
+----------------
+
+The joint matrix M is 8x8 Hermitian in format E. Only its lower triangle,
+diagonal included, is formed (36 entries). Rows and columns 0 to 3 belong
+to site A and 4 to 7 to site B. The diagonal is real:
+
+.. math::
+
+   M_{ii} = \mathrm{sat16}(e(R_{ii}) + e(d))
+
+with R = R_A for i < 4 and R = R_B, index i - 4, for i >= 4. The record
+carries the entries above the diagonal of each site's block, so the lower
+entries are formed from their conjugates. The entries below the diagonal
+(i > j) are given in the following table, with e applied to the real and
+imaginary parts separately.
+
+=====================  ====================================
+Region                 Entry M_ij
+=====================  ====================================
+i, j < 4               e(conj(R_A[j][i]))
+i, j >= 4              e(conj(R_B[j-4][i-4]))
+i >= 4 > j             e(conj(C[j][i-4]))
+=====================  ====================================
+
+The joint load unit sends the 36 entries to the LDL engine in column-major
+order, (0,0), (1,0) to (7,0), (1,1) and so on to (7,7).
+
+The joint matrix need not be positive definite, because the cross block
+comes from 8-bit sketches and not from the full sample set. Section 7.3
+gives the rule for a pivot at or below zero.
+
+
+7 Elimination
+=============
+
+7.1 Arithmetic
+--------------
+
+The engine factors M in place and forms X = L^-1 as it goes. The working
+matrix A starts as M in format E, and L and X are signed Q4.12. The pivot
+floor is FLOOR = 256, which is 2^-6 in format E. For each column
+j = 0 to 7, in this order:
+
+1. The pivot p = A_jj is taken. If p <= FLOOR, p is replaced by FLOOR and
+   the result's floor flag is set.
+2. The reciprocal (m_j, n_j) = recip(p) of section 7.3 is formed.
+3. The column is scaled, for i > j, separately for the real and imaginary
+   parts:
+
+   .. math::
+
+      L_{ij} = \mathrm{sat16}(\mathrm{rnd}(A_{ij} \cdot m_j,\ 17 - n_j))
+
+4. The trailing matrix is updated from the unscaled column, for k > j and
+   i >= k:
+
+   .. math::
+
+      P = L_{ij} \cdot \overline{A_{kj}}, \qquad
+      A_{ik} = \mathrm{sat16}(A_{ik} - \mathrm{rnd}(P, 12))
+
+   where the product is complex at full precision
+   (P_re = L_re A_re + L_im A_im, P_im = L_im A_re - L_re A_im). On the
+   diagonal (i = k) only the real part is kept and the imaginary part is 0.
+5. The inverse factor is updated, for i > j:
+
+   .. math::
+
+      X_{ij} = \mathrm{sat16}(-L_{ij}), \qquad
+      X_{ic} = \mathrm{sat16}(X_{ic} - \mathrm{rnd}(L_{ij} \cdot X_{jc},\ 12))
+      \quad (c < j)
+
+The values A_kj and A_ij read in column j are those before column j
+scales anything. Every element receives its updates in increasing j, and
+any schedule that keeps that order per element gives the same result.
+The outputs are X_ij for i > j, the inverse pivots
+rnd(m_i x 2^n_i, 6) in Q7.9, and the floor flag, which is the OR over the
+eight columns.
+
+7.2 Schedule
+------------
+
+Each RB needs 168 complex products, which are listed in the following
+table.
+
+=======================  ==================================  ========
+Step                     Count                               Products
+=======================  ==================================  ========
+column scaling           7 + 6 + ... + 1                     28
+trailing update          28 + 21 + 15 + 10 + 6 + 3 + 1       84
+inverse factor update    0 + 6 + 10 + 12 + 12 + 10 + 6 + 0   56
+total                                                        168
+=======================  ==================================  ========
+
+The scaling multiplies a complex entry by a real value. The negation that
+starts each X entry costs no product.
+
+The engine keeps two matrix contexts of 36 complex entries each, so that
+its multipliers work on one RB while the other RB waits for a reciprocal.
+Within one RB the only long wait is the pivot reciprocal, because a
+column's scaling needs m_j and every other product of the column needs the
+scaled column. The engine runs a modulo schedule that is generated by a
+script from these dependencies. A new RB is started every II cycles
+(the initiation interval), in the two contexts by turns. Every RB is done
+at most 2 x II - 40 cycles after its start, so that 40 cycles remain for
+loading the next RB into the same context. Every entry of the matrix is
+owned by one multiplier, which applies all of that entry's updates, so
+each element receives its updates in the order of section 7.1. The
+schedule uses the following latencies:
+
+* a product issued in cycle t is written back at the end of cycle t + 3,
+* a pivot presented to the reciprocal in cycle c is used in cycle c + 6
+  (section 7.3).
+
+With NUM_CMUL multipliers the products alone take 168 / NUM_CMUL cycles
+per RB. The schedules found by the generator are given in the following
+table. The engine must accept a new RB every 104 cycles or fewer at
+NUM_CMUL = 2.
+
+========  ====================  ===================  ======================
+NUM_CMUL  Product bound         Interval II          Start to done
+========  ====================  ===================  ======================
+1         168                   168                  177
+2         84                    86                   132
+3         56                    73                   106
+========  ====================  ===================  ======================
+
+The joint load unit takes one pair at a time. It needs 8 cycles to take
+the words of a pair and 60 steps to form the joint matrix and send its 36
+entries into a free context.
+
+7.3 Pivot reciprocal
+--------------------
+
+The reciprocal takes a pivot p in format E after the floor, so
+256 <= p <= 32767, and returns a mantissa m and a shift n with
+
+.. math::
+
+   \frac{1}{p / 2^{14}} \approx \frac{m}{2^{15}} \cdot 2^{n}
+
+It works in three steps.
+
+1. Normalization. n = 14 - floor(log2 p), from 0 to 6, and q = p x 2^n,
+   which has bit 14 set.
+2. Seed. The index k = q[13:8] selects the Q1.15 seed
+
+   .. math::
+
+      y_0 = \mathrm{SEED}[k] = \left\lfloor \frac{2^{22} + \lfloor (129 + 2k)/2 \rfloor}{129 + 2k} \right\rfloor
+
+   which runs from 32514 at k = 0 down to 16448 at k = 63.
+3. One Newton step of two multiplies:
+
+   .. math::
+
+      t = \mathrm{rnd}(q \cdot y_0,\ 14), \quad
+      \varepsilon = 2^{16} - t, \quad
+      m = \min(\mathrm{rnd}(y_0 \cdot \varepsilon,\ 15),\ 32767)
+
+The relative error of m x 2^n against 1/p is below 10^-4 over the whole
+input range. Every pivot at or below 256, zero and negative values
+included, gives the reciprocal of 256 and sets the floor flag. The flag is
+carried in bit 16 of the slice's result tag and counted in FLOORED of the
+register map.
+
+The unit takes seven cycles from the pivot's final value to its use by the
+next multiply, registered input and output included. It is fully
+pipelined and accepts a pivot every cycle. A pivot presented in cycle c
+passes the stages in the following table, and the engine's multiplier
+captures m and n at the end of cycle c + 6.
+
+=====  =================================================================
+Cycle  Work
+=====  =================================================================
+c      pivot from the matrix store, captured in the input register
+c+1    floor comparison, leading-one detection, normalization shift and
+       seed table lookup
+c+2    first Newton multiply q x y0
+c+3    rounding of t and the error term
+c+4    second Newton multiply, y0 x (epsilon - 2^15)
+c+5    rounding, sum with y0, captured in the output register
+c+6    m, n and the flag from the output register to the multiplier
+=====  =================================================================
+
+Because t lies between 32514 and 33020 over the whole input range, the
+second multiply works on epsilon - 2^15 (10 bits, signed), and
+m = y0 + rnd(y0 (epsilon - 2^15), 15), which is equal to the form above.
+m never exceeds 32766, so the clamp needs no logic.
+
+
+8 Alignment Buffer
+==================
+
+8.1 Organization
+----------------
+
+Each slice holds 32 records of each site. A record's eight words are kept
+in SRAM and its 33-bit header in flops. The original plan placed each
+site's records in one 256x64 macro. That shape has been withdrawn, so each
+site buffer is rebanked onto two fakeram7_128x64 macros, four per slice
+and 32 in the design. The banks are word interleaved, as shown in the
+following table.
+
+=========  ===============  =====================================
+Bank       Words            Address (7 bits)
+=========  ===============  =====================================
+bank 0     0, 2, 4, 6       {slot[4:0], word[2:1]}
+bank 1     1, 3, 5, 7       {slot[4:0], word[2:1]}
+=========  ===============  =====================================
+
+A broadcast beat k carries words 2k and 2k+1, so it writes one word into
+each bank at address {slot, k} in the same cycle. A record is written in
+four consecutive cycles.
+
+8.2 Read path
+-------------
+
+The pair stream reads one 64-bit word per cycle per site. In cycle t the
+address and the bank select (word bit 0) are registered, and both macros
+of the site are clocked at the end of cycle t. In cycle t+1 the registered
+bank select chooses between the two macro outputs, and the chosen word is
+captured in the read data register at the end of cycle t+1. A word read
+therefore still takes one cycle from address register to data register,
+bank select included, as with the single macro.
+
+The macro's Liberty has a typical view only (clock to output 218 ps,
+setup and hold 50 ps), so sign-off derates it by 10% and its figures are
+estimates. At SS the read path allows
+
+.. math::
+
+   1{,}162.6 - 35 - 240 - 50 = 837.6 \text{ ps}
+
+for the bank select mux and the wire from the macro pins to the data
+register, where 35 ps is the setup uncertainty, 240 ps the derated access
+and 50 ps the setup at the data register. About 830 ps is the working
+figure for that path.
+
+A broadcast write and a pair read in one cycle collide on the macros.
+The write wins, because the broadcast bus has no back-pressure. Both sites
+read the same word index in the same cycle, so a write to either site
+holds the read of both, and the read is issued again in the next cycle.
+
+8.3 Withdrawn shape
+-------------------
+
+The flow's macro list is built by a script from the installed kit, and it
+leaves out fakeram_256x64. A check of every synthesized and routed netlist
+shows that no instance of that macro remains.
+
+
+9 Aligner and Credits
+=====================
+
+9.1 Queues
+----------
+
+Each site has a free list of its 32 slots. For every carrier (16) and
+site, the aligner keeps a queue of slots in arrival order, so records are
+never paired across carriers. Every record is stamped on arrival with the
+value of a 12-bit cycle counter, its arrival time.
+
+9.2 Pairing
+-----------
+
+Whenever both queues of a carrier have a head, the two heads are compared
+by their RB and group. A pair is formed when both are equal. The paired
+records are read as a pair stream (section 8.2) into the joint load unit,
+site A's word and site B's word of the same index in one cycle, and their
+slots are freed once every word has been read.
+
+When the two heads differ, the head that is earlier in slot order is
+dropped at once, its slot is freed and the drop is counted. The position
+in the slot of a record is
+
+.. math::
+
+   \mathrm{seq} = \mathrm{group} \times 273 + \mathrm{rb}, \qquad 0 \le \mathrm{seq} < 1{,}911
+
+and site A's head is the earlier one when
+(seq_B - seq_A) mod 1,911 lies in 1 to 955. Otherwise site B's head is
+the earlier one. Without this rule a carrier whose queues have lost step,
+after a map change or a reset with skewed sites, would never pair again.
+
+9.3 Age limit
+-------------
+
+An unmatched head whose age exceeds AGE_LIMIT = 3,520 cycles is dropped,
+its slot freed and the drop counted, whether or not the buffer is full.
+The age is the count of the arrival clock since the record's stamp, so a
+head is dropped once its age reaches 3,521. A head whose carrier has a
+head at the other site is never dropped by age, because it is paired or
+dropped by the order rule instead.
+
+The limit is the 4 us of inter-site skew that the buffer must absorb
+(3,441 cycles) plus 79 cycles for the credit loop, 4.09 us in all. Paired
+records are never dropped. A site that stops sending therefore holds the
+ingress for at most the age limit, and records stranded by a map change
+leave the buffer within it.
+
+The arrival clock stops while the slice's bcast_hold input is asserted.
+The header decode raises the hold while it is stalled waiting for a
+credit of slice s and slice s holds at least one paired record that its
+engine has not yet taken, and the hold reaches every slice through the
+broadcast stages. In that state the ingress is blocked by a slice that is
+busy, not by skew, so no partner can reach any slice and no age may
+advance. Without the freeze, egress back-pressure would fill the slices
+with paired records, block the ingress and age out good records. A slice
+whose buffer is full of unmatched records raises no hold, so its age
+drops go on and free the ingress.
+
+9.4 Credits
+-----------
+
+The header decode holds 32 credits for every slice and site. A record is
+sent on the broadcast bus only when its slice and site has a credit, and a
+record that has none stalls the decode and, through the ingress FIFO, the
+ingress. A slot read as part of a pair returns its credit after its last
+word has been read, and a dropped slot returns it at once. The slice
+returns at most one credit per site and cycle, and owes the rest to the
+following cycles. The credit loop passes one broadcast stage per column on
+the way out and one credit stage per column on the way back, and the 79
+cycles of the age limit cover it.
+
+
+10 Configuration and Counters
+=============================
+
+The register file on ctl_clk holds the diagonal loading, the sketch
+scaling and the carrier map, and the top copies them to core_clk. A slice
+samples cfg_diag_load and cfg_sketch_scale once per RB, in the cycle in
+which its pair stream delivers word 0, and uses those two values for the
+whole RB. A register write in the middle of an RB therefore never mixes
+old and new values in one result.
+
+The header decode looks up the carrier map when it takes beat 0 of a
+record from the ingress FIFO, so a change of the map takes effect at the
+next record boundary, and a record in progress is sent whole to the slice
+of the old map. Records already in a slice stay there, and any that no longer find
+a partner leave by the order drop or the age limit.
+
+The event counters are 32 bits wide, on core_clk in the top, so that a
+one-cycle event pulse is never missed. They wrap modulo 2^32 and are
+cleared by core reset or by a write to COUNTER_CLEAR. The register file
+reads them over the synchronous core-to-ctl path.
+
+
+11 Egress
+=========
+
+Each slice's formatter holds one complete result and raises res_pending.
+The arbiter grants whole results to the eight slices in round-robin order.
+A grant is a res_pop to the slice, whose eight beats follow without gaps
+and are never stopped, so the collector has no ready. The beats travel
+east along the collector, one register stage per column, into the output
+FIFO.
+
+The arbiter issues each grant ahead of time, at the cycle that lets the
+granted result's first beat follow the previous result's last beat on the
+collector without a gap. That cycle follows from the round trip of the
+slice's column c, from the cycle of the grant decision to the first beat
+at the output FIFO:
+
+.. math::
+
+   T_c = 1 + (4 - c) + 2 + (4 - c) = 11 - 2c \text{ cycles}
+
+for the grant register, the pop stages from the east end back to column c,
+the slice's two cycles from res_pop to its first beat, and the collector
+stages from column c to the east end (11, 9, 7 and 5 cycles for columns 0
+to 3). The slice's res_pending reaches the arbiter through the same
+collector stages, so a granted slice is not considered again for
+T_c + 1 cycles. A grant is issued only while the output FIFO has room for
+every beat already granted and not yet read. The output FIFO holds
+8 + 11 + 2 = 21 beats, a whole result plus the longest round trip plus
+two cycles from a write to its read, so that grants need not wait for the
+FIFO while egr_ready is high.
+
+The FIFO feeds a two-entry skid buffer, whose room depends on its own
+count only, and the output registers at the east edge, which drive
+egr_valid, egr_last, egr_data and egr_tag. The
+output registers load whenever egr_ready is high or egr_valid is low, with
+egr_ready taken straight from the pin, so a beat stays on the pins exactly
+while the receiver is not ready, and a receiver that waits for egr_valid
+before raising egr_ready is served. Nothing else in the top depends on
+egr_ready within the cycle, and the skid buffer covers the cycle that the
+FIFO needs to see a beat leave.
+
+
+12 Clocks
+=========
+
+The design has three clocks, listed in the following table.
+
+=========  ===========  ===================  ====================  ==================================
+Clock      Period (ns)  Frequency            Pin                   Reaches
+=========  ===========  ===================  ====================  ==================================
+core_clk   1.162574     860.16 MHz           north edge, centre    top core logic, slices, SRAMs
+ctl_clk    2.325149     430.08 MHz           north edge, centre    register file
+link_clk   2.560        390.625 MHz          west edge             ingress FIFO write side
+=========  ===========  ===================  ====================  ==================================
+
+ctl_clk is core_clk divided by two outside the chip, with its rising edge
+on every second rising edge of core_clk. The constraints declare it as a
+clock generated from core_clk at its own pin, so paths between the two
+are timed as synchronous. Its tree is built with a root delay that matches
+the insertion of core_clk at the registers that cross between them, so
+that hold on those paths needs no delay chain. link_clk is asynchronous to
+both. The only crossings are the ingress FIFO pointers and the reset
+synchronizers.
+
+In the scan mode all three pins carry the 100 MHz shift clock.
+
+
+13 Resets
+=========
+
+13.1 Reset structure
+--------------------
+
+Each clock has its own active-low reset pin: core_rst_n, ctl_rst_n and
+link_rst_n. A reset is asserted asynchronously and released through a
+synchronizer of two flops with asynchronous clear on its own clock, so
+each domain stays in reset until the second rising edge of its clock after
+the pin is released. Every other flop uses the synchronized reset
+synchronously, because the kit's scan flops have no asynchronous reset.
+Each slice gets its reset rst, active high, from the second of two
+registers behind the core reset synchronizer, and registers it once more
+on entry. The core and link reset pins also have a synchronizer each on
+the other side of the ingress FIFO, so each side of the FIFO is held in
+reset while either pin is asserted.
+
+No port accepts a transfer while the logic behind it is in reset.
+s_axis_tready is low while the write side of the ingress FIFO is in
+reset, that is while link_rst_n or core_rst_n is asserted and until both
+have been synchronized out of reset. egr_valid is low while the core
+domain is in reset. s_axil_awready, s_axil_wready and s_axil_arready are
+low, and no response is valid, while the register file is in reset.
+
+13.2 Each reset alone
+---------------------
+
+The effect of each reset asserted alone is given in the following table.
+
+===========  ==============================================================  ==============================================
+Reset        Clears                                                          Keeps
+===========  ==============================================================  ==============================================
+core_rst_n   both sides of the ingress FIFO, the header decode and its       the register file and its AXI4-Lite
+             credits, the broadcast, credit and collector stages, the        handshakes
+             arbiter, output FIFO, skid buffer and output registers, the
+             event counters, and every slice
+ctl_rst_n    the register file, whose registers return to their reset        every core and link unit, which take up the
+             values, and its AXI4-Lite handshakes                            reset configuration by the rules of section 10
+link_rst_n   both sides of the ingress FIFO, and a record in the header      every unit behind the header decode, the
+             decode of which only beat 0 has arrived                         register file and the counters
+===========  ==============================================================  ==============================================
+
+Both pointer sets of the ingress FIFO stay clear until both of its sides
+have left reset, so a reset of either side empties the whole FIFO and no
+stale entry is read. A record that the header decode has begun to
+broadcast is completed from the decode's own registers, so a slice never
+receives part of a record. A record cut short at the decode by a link
+reset is discarded without being counted. The SRAM contents are not
+cleared by any reset, and a slot is never read before a record has been
+written to it.
+
+13.3 Minimum length
+-------------------
+
+Every reset pin must be held asserted for at least 40 ns. This spans at
+least 15 rising edges of link_clk, 34 of core_clk and 17 of ctl_clk.
+Because every synchronizer is cleared at once by its pin, each part of
+the design is cleared within the number of edges of its own clock given
+in the following table, counted from the assertion of the pin.
+
+==================================================  ===========  ========
+Part                                                Edges        Time
+==================================================  ===========  ========
+slice flops (two top registers, the slice's entry   4 core_clk   4.7 ns
+register, then the flop)
+ingress FIFO core side, header decode, stages,      1 core_clk   1.2 ns
+egress, event counters
+ingress FIFO link side and its pointer              1 link_clk   2.6 ns
+synchronizers
+register file and its AXI4-Lite handshakes          1 ctl_clk    2.3 ns
+==================================================  ===========  ========
+
+The longest need is 4.7 ns, so the minimum length of 40 ns leaves a
+margin of more than eight times. After the pin is released, each domain
+stays in reset for two more edges of its clock, and the slices for five
+more core_clk edges.
+
+
+14 Test
+=======
+
+The design uses full scan with muxed scan flops. Clock gating uses ICGx1
+cells behind a wrapper, and every gate's test enable is driven by
+test_mode. In test mode the reset synchronizers pass the reset pin
+straight to the flops, so the resets are controlled from the pins.
+
+The scan ports are scan_en, test_mode, scan_in and scan_out. The top has
+10 chains and each slice has 4. A chain never mixes clock domains, every
+domain has at least one chain, and the chains are divided among the
+domains in proportion to their flops. No chain ends on a synchronizer's
+first stage. The RTL declares the scan ports and ties scan_out low, and
+the chains are stitched in the layout flow. Shift runs at 100 MHz on all
+three clock pins.
+
+
+15 Floorplan
+============
+
+15.1 Slice
+----------
+
+The slice is a 1.5:1 landscape rectangle of about 130 x 87 um, with every
+port on its spine edge (south in its own frame). The size follows from
+the start utilization of 53% (cells and macros over the core area):
+
+.. math::
+
+   130 \times 87 = 11{,}310\ \mu m^2, \qquad 0.53 \times 11{,}310 = 5{,}994\ \mu m^2
+
+of which the four macros of 16.72 x 21.60 um take 1,445 um^2, leaving
+about 4,550 um^2 for 27,000 cells (0.17 um^2 per cell on average). The two
+banks of site A stand in the north-west corner and those of site B in the
+north-east corner, against the core edges with their pins facing the
+centre. The cross-covariance array sits between them, the matrix store and
+LDL engine in the middle, and the formatter and port registers along the
+spine edge. The slice routes on M1 to M6 and brings its supplies out on
+M6.
+
+15.2 Top
+--------
+
+The top is a 5:2 rectangle of about 570 x 228 um. Its slices sit in two
+rows of four, the north row in R0 and the south row mirrored (MX), so that
+every slice faces the spine. Column c (0 to 3, west to east) holds
+u_slice<c> in the north row and u_slice<c+4> in the south row. The sizes
+are made up as follows:
+
+.. math::
+
+   570 = 4 \times 130 + 5 \times 10, \qquad 228 = 2 \times 87 + 43 + 2 \times 5.5
+
+Channels between slices and between a slice and the die edge are at most
+12 um wide (10 um between columns and at the east and west edges, 5.5 um
+at the north and south edges). The spine, about 43 um high, holds the
+top's logic in data-flow order, the ingress FIFO at the west end and the
+egress registers at the east end, with the broadcast, credit and collector
+stages of each column at the middle of that column. The register file sits
+at the centre of the spine, below the central north channel that brings
+the AXI4-Lite and clock pins down on M7.
+
+The pin sides are given in the following table.
+
+==========================================  ===========
+Pins                                        Edge
+==========================================  ===========
+s_axis_*, link_clk, link_rst_n              west
+egr_*                                       east
+s_axil_*, core_clk, ctl_clk, core_rst_n,    north, centre
+ctl_rst_n
+scan_*, test_mode                           south
+==========================================  ===========
+
+The top routes signals on M1 to M7 and carries power on an M8 and M9 mesh,
+joined to the slices' M6 straps.
+
+
+16 Timing Budgets
+=================
+
+16.1 Ports of the top
+---------------------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF. The setup
+uncertainty is 3% of each period and the hold uncertainty 8 ps. The time
+left inside the top for each port group is given in the following table.
+
+==================  =========  ===========  ==============  ===========  ==============
+Ports               Clock      Period (ps)  Outside (ps)    Setup unc.   Inside (ps)
+==================  =========  ===========  ==============  ===========  ==============
+egr_*               core_clk   1,162.6      756             35           371.6
+s_axis_*            link_clk   2,560.0      1,024           77           1,459.0
+s_axil_*            ctl_clk    2,325.1      1,046           70           1,209.1
+==================  =========  ===========  ==============  ===========  ==============
+
+The egress budget of 371.6 ps counts from the clock at the core_clk pin,
+so it must hold the insertion delay of the egress registers' clock as
+well as their clock-to-output and the wire to the east pins. The egress
+output registers are therefore clocked from a short branch taken early
+from the core_clk tree, and their fanout from egr_ready (about 150
+enables) runs through a buffer tree of about 200 ps at SS. The eight-way
+selection is done ahead in the collector and the arbiter, so no logic
+stands between the output registers and the pins. This budget is checked
+by sign-off timing after the clock tree is built.
+
+16.2 Slice ports
+----------------
+
+Every slice port is on core_clk. The slice registers every input on
+arrival and drives every output from a register, and the top's broadcast,
+credit and collector stages are registers at the spine under the slice's
+column. A path across the slice boundary therefore runs from a register
+in the spine to a register just inside the slice, or the reverse, over at
+most a 12 um channel and half of the 43 um spine (about 35 um of wire).
+The cycle is divided as in the following table.
+
+====================================  ===========
+Part of the cycle                     Time (ps)
+====================================  ===========
+period                                1,162.6
+setup uncertainty                     35
+outside the slice (40%)               465
+inside the slice                      662.6
+====================================  ===========
+
+The 465 ps outside the slice hold the clock-to-output of the top's
+register, the wire and the collector's merge of two slices' beats. They
+are the input and output delays of every slice port except core_clk.
+
+
+17 Power
+========
+
+The static IR drop limit of 3% per rail is divided between the levels,
+because their drops add: 1% inside the slice, measured from its M6 pins,
+and 2% in the top, from the bumps to the slices' pins. Each SRAM is
+counted at 3 mW at full activity, which is an estimate because the macro
+has no characterized power. This gives 12 mW per slice and 96 mW for the
+32 macros.
+
+
+18 Latency
+==========
+
+The latency of an RB is counted in core_clk cycles from the last ingress
+beat of the later of its two records to the first and to the last beat of
+its result at the egress pins, with egr_ready high and no other traffic.
+The rebanked buffer must not be slower than the original banking. The
+figures are given in the following table, as ranges over all eight
+slices.
+
+===========================================  ============  ===========  ==========
+Banking                                      First beat    Last beat    Source
+===========================================  ============  ===========  ==========
+original, one 256x64 macro per site          232 to 239    239 to 246   derived
+rebanked, two 128x64 macros per site         232 to 239    239 to 246   measured
+===========================================  ============  ===========  ==========
+
+The rebanked figures were measured in eight runs of the testbench's
+latency test (seeds 1 to 8, each with its own phase of link_clk against
+core_clk), each of 32 pairs sent one at a time, two on every carrier, with
+site A last in one and site B last in the other. The original figures are
+derived from them.
+In both bankings a word read takes one cycle from the address register to
+the read data register, and the rebanking adds no register stage, only
+the bank select inside that cycle, so the cycle counts are the same.
+
+The spread of seven cycles has two causes, which follow from the
+structure of the top. A slice in column c receives
+its records c + 1 broadcast stages after the decode, its res_pending
+reaches the arbiter through 4 - c collector stages, and its round trip is
+11 - 2c cycles, so each column further east is two cycles faster and
+column 3 is six cycles faster than column 0. The phase of link_clk against
+core_clk at the ingress crossing adds one cycle.
