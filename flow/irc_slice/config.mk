@@ -1,0 +1,61 @@
+# =============================================================================
+# config.mk  --  irc_slice flow settings by stage
+# =============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PROJECT  := $(abspath $(FLOW_DIR)/..)
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME         = irc_slice
+export PLATFORM            = asap7
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/irc_slice.v
+export SDC_FILE            = $(PROJECT)/constraints/irc_slice.func.sdc
+
+# SRAM views from the macro list, which leaves the withdrawn shape out
+include $(WORK_HOME)/../macros.mk
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+# LVT comes first, so flops, clock buffers, taps and fill are LVT; SLVT is
+# left to repair.
+export ASAP7_USE_VT        = LVT RVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets this list after the design's settings, so it is
+# overridden. DFFHQx4 has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+include $(WORK_HOME)/floorplan/floorplan.mk
+
+export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/pin_constraints.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn_slice.tcl
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.62
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS = 1

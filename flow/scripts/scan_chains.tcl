@@ -1,0 +1,143 @@
+# =============================================================================
+# scan_chains.tcl  --  scan chain procedures for swap and stitch
+# =============================================================================
+
+proc scan_net_of_port { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 10 "scan port $name is missing"
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Clock port behind a flop, through buffers and clock gates
+proc scan_clock_root { net } {
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      return [$net getName]
+    }
+    set source ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set pin [[$iterm getMTerm] getName]
+        if { $pin == "CLK" || $pin == "A" || $source == "" } {
+          set source [$iterm getNet]
+        }
+      }
+    }
+    if { $source == "" } {
+      return [$net getName]
+    }
+    set net $source
+  }
+  return [$net getName]
+}
+
+proc scan_chain_count { block } {
+  set count 0
+  while { [$block findBTerm "scan_in\[$count\]"] != "NULL" } {
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 12 "no scan_in ports"
+  }
+  return $count
+}
+
+# Scan flops by clock domain, and the chains each domain gets: one at least,
+# the rest in proportion to the flops.
+proc scan_domains { block } {
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      dict lappend domains [scan_clock_root [[$inst findITerm CLK] getNet]] $inst
+    }
+  }
+  return $domains
+}
+
+proc scan_shares { domains chain_count } {
+  set names [lsort [dict keys $domains]]
+  if { [llength $names] > $chain_count } {
+    utl::error FLW 13 "[llength $names] clock domains for $chain_count chains"
+  }
+  set shares [dict create]
+  foreach domain $names {
+    dict set shares $domain 1
+  }
+  for { set left [expr { $chain_count - [llength $names] }] } { $left > 0 } { incr left -1 } {
+    set longest ""
+    set longest_length 0
+    foreach domain $names {
+      set length [expr { double([llength [dict get $domains $domain]]) / [dict get $shares $domain] }]
+      if { $length > $longest_length } {
+        set longest $domain
+        set longest_length $length
+      }
+    }
+    dict incr shares $longest
+  }
+  return $shares
+}
+
+# Connect one chain from scan_in to scan_out through the flops in order.
+proc scan_connect { block chain flops } {
+  # A chain must not end on a synchronizer's first stage.
+  if { [llength $flops] > 1 && [regexp {sync.*stage1} [[lindex $flops end] getName]] } {
+    set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
+  }
+
+  set previous [scan_net_of_port $block "scan_in\[$chain\]"]
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    if { [$si getNet] != "NULL" } {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if { $previous == "NULL" } {
+      set previous [odb::dbNet_create $block [$flop getName]__qn]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # The port was tied low in the RTL: the tie cell goes once nothing else
+  # reads its net.
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  $bterm disconnect
+  if { $old != "NULL" && [llength [$old getBTerms]] == 0 } {
+    set ties {}
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+        lappend ties [$iterm getInst]
+      }
+    }
+    if { $loads == 0 && [llength $ties] > 0 } {
+      foreach tie $ties {
+        odb::dbInst_destroy $tie
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $previous
+}

@@ -1,0 +1,37 @@
+# =============================================================================
+# scan_stitch.tcl  --  scan chains reordered by placement
+# =============================================================================
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Each domain's flops are cut into vertical bands, one a chain, and each band
+# is walked row by row, turning at its edges.
+set domains [scan_domains $block]
+set shares [scan_shares $domains [scan_chain_count $block]]
+set chain 0
+foreach domain [lsort [dict keys $domains]] {
+  set placed {}
+  foreach flop [dict get $domains $domain] {
+    lassign [$flop getLocation] x y
+    lappend placed [list $x $y $flop]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set count [dict get $shares $domain]
+  set length [expr { ([llength $placed] + $count - 1) / $count }]
+  for { set part 0 } { $part < $count } { incr part } {
+    set band [lrange $placed [expr { $part * $length }] [expr { ($part + 1) * $length - 1 }]]
+    set keyed {}
+    foreach entry $band {
+      lassign $entry x y flop
+      set row [expr { $y / $row_height }]
+      lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $flop]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    scan_connect $block $chain $ordered
+    puts "scan: chain $chain on $domain stitched by place, [llength $ordered] flops"
+    incr chain
+  }
+}
