@@ -1,0 +1,84 @@
+{
+  "top": "irc_slice",
+  "files": [
+    "rtl/common/irc_pkg.sv",
+    "rtl/common/irc_clock_gate.sv",
+    "rtl/common/irc_sram_128x64.sv",
+    "rtl/slice/irc_ldl_sched_pkg.sv",
+    "rtl/slice/irc_aligner.sv",
+    "rtl/slice/irc_cmul.sv",
+    "rtl/slice/irc_formatter.sv",
+    "rtl/slice/irc_joint_load.sv",
+    "rtl/slice/irc_ldl_engine.sv",
+    "rtl/slice/irc_matrix_store.sv",
+    "rtl/slice/irc_pair_reader.sv",
+    "rtl/slice/irc_pivot_recip.sv",
+    "rtl/slice/irc_site_buffer.sv",
+    "rtl/slice/irc_slice.sv",
+    "rtl/slice/irc_xcov_array.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.162574,
+      "target_ns": 1.162574
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "irc_tb",
+    "files": [
+      "rtl/top/irc_bcast_stage.sv",
+      "rtl/top/irc_collector_stage.sv",
+      "rtl/top/irc_config_stage.sv",
+      "rtl/top/irc_credit_stage.sv",
+      "rtl/top/irc_egress_arbiter.sv",
+      "rtl/top/irc_egress_fifo.sv",
+      "rtl/top/irc_egress_out.sv",
+      "rtl/top/irc_event_counters.sv",
+      "rtl/top/irc_header_decode.sv",
+      "rtl/top/irc_ingress_fifo.sv",
+      "rtl/top/irc_regfile.sv",
+      "rtl/top/irc_reset_ctrl.sv",
+      "rtl/top/irc_result_path.sv",
+      "rtl/top/irc_skid_buffer.sv",
+      "rtl/top/irc_top.sv",
+      "tb/irc_tb_pkg.sv",
+      "tb/irc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/irc_model.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/irc_slice/config.mk",
+    "sdc": [
+      "constraints/irc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rb_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
