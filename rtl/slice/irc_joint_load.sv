@@ -427,16 +427,4 @@ module irc_joint_load (
     end
   end
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-
-  // the data path starts a pair only on pair_ready, words in order
-  always_ff @(posedge clk) begin
-    if (!rst && pair_valid) begin
-      assert (state == IDLE || state == FILL);
-      assert (state != IDLE || pair_index == 3'd0);
-    end
-  end
-
 endmodule

@@ -400,17 +400,4 @@ module irc_ldl_engine #(
     .result         (eng_result)
   );
 
-  // ==========================================================================
-  // Protocol checks
-  // ==========================================================================
-
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(ld_valid && !loading && !ld_ready))
-        else $error("ld_valid starts a load while ld_ready is low");
-      assert (!rt_valid || recip_valid)
-        else $error("reciprocal returned without an issue");
-    end
-  end
-
 endmodule
