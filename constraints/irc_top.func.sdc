@@ -134,9 +134,23 @@ set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
 # Scan pins
 # ----------------------------------------------------------------------------
 
-# The tester drives scan_in and reads scan_out in scan mode only; here they are
-# static pins on chains of any domain. Bound them like asynchronous pins.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 3000 -ignore_clock_latency -to   [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to   [get_ports {scan_out[*]}]
+# The tester drives scan_in and reads scan_out in scan mode only. In this mode
+# they are static, so each is given half the period of the domain of its
+# chain: chains 0 to 7 on core_clk (each holds one slice's chains), chain 8 on
+# ctl_clk and chain 9 on link_clk.
+set core_scan_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_outside -max 581 $core_scan_in
+set_input_delay  {*}$core_outside -min 0   $core_scan_in
+set_output_delay {*}$core_outside -max 581 $core_scan_out
+set_output_delay {*}$core_outside -min 0   $core_scan_out
+
+set_input_delay  {*}$ctl_outside  -max 1163 [get_ports {scan_in[8]}]
+set_input_delay  {*}$ctl_outside  -min 0    [get_ports {scan_in[8]}]
+set_output_delay {*}$ctl_outside  -max 1163 [get_ports {scan_out[8]}]
+set_output_delay {*}$ctl_outside  -min 0    [get_ports {scan_out[8]}]
+
+set_input_delay  {*}$link_outside -max 1280 [get_ports {scan_in[9]}]
+set_input_delay  {*}$link_outside -min 0    [get_ports {scan_in[9]}]
+set_output_delay {*}$link_outside -max 1280 [get_ports {scan_out[9]}]
+set_output_delay {*}$link_outside -min 0    [get_ports {scan_out[9]}]
