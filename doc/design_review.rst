@@ -53,12 +53,12 @@ R6    Event counters on ctl_clk miss core_clk pulses:   serious   The counters r
       between two ctl_clk edges, so up to half the                core-to-ctl path.                                 checking exact counts and the counter clear.
       events are lost.
 R7    Arbitration over the pipelined collector loses    serious   Grants are issued ahead from each column's round  +test=workload with all eight slices busy and
-      throughput: if each grant waits for the previous            trip (11 - 2c cycles), only while the output      egr_ready high, egress occupancy checked against
-      result's last beat, a result costs 15 cycles and            FIFO has room for every beat in flight (21        the offered load and the 56.9% mission load.
+      throughput: if each grant waits for the previous            trip (10 - 2c cycles), only while the output      egr_ready high, egress occupancy checked against
+      result's last beat, a result costs 15 cycles and            FIFO has room for every beat in flight (20        the load that the slices offer.
       the egress caps at 53.3%, below its 56.9% load.             beats).
-R8    The throughput figure cannot be met at the        minor     The workload run offers records at the full       +test=workload, figure rb_interval_cycles
-      mission rate: results then leave every 112.5                ingress rate, so the slice is the bottleneck,     against the goal of at most 104.
-      cycles however fast the slice is.                           and the figure is the mean result interval of
+R8    The throughput figure cannot be met at the        minor     The workload run offers records at the full       +test=workload, figure rb_interval_cycles,
+      mission rate: results then leave every 112.5                ingress rate, so the slice is the bottleneck,     measured at 168 cycles (seed 1) at NUM_CMUL = 1
+      cycles however fast the slice is.                           and the figure is the mean result interval of     against the limit of 225 cycles.
                                                                   one slice.
 R9    A pivot at or below zero breaks the reciprocal,   serious   A pivot at or below 256 (2^-6) is replaced by     +test=workload (every twelfth RB) and
       whose normalization and seed table have no                  256, and the result's floor flag is set. The      +test=events, with cases of a first pivot of
@@ -69,11 +69,12 @@ R10   The ctl_clk and core_clk trees are unbalanced     minor     The ctl_clk tr
       (about 300 ps against 100 ps of insertion), so              core_clk's insertion at the crossing registers.   and the project's skew script at SS and FF.
       every ctl-to-core bit would need about 200 ps of
       hold delay.
-R11   NUM_CMUL chosen by cell count may change the      minor     The rule stands, because one to three             The first synthesis record of the slice.
-      carriers per slice: if 2 synthesizes well above             multipliers are accepted. The carriers per slice
-      27,000 cells, 1 is chosen, which needs at least             and the throughput goal follow the chosen value,
-      168 cycles per RB and serves one carrier.                   and each value's count is recorded in the
-                                                                  specification.
+R11   NUM_CMUL chosen by cell count may change the      minor     The rule stands and was applied. The first        The first synthesis record of the slice, and the
+      carriers per slice: if 2 synthesizes well above             synthesis of the whole slice gave 38,851, 41,206  cell counts in the specification, section 2.
+      27,000 cells, 1 is chosen, which needs at least             and 44,672 cells for NUM_CMUL = 1, 2 and 3, so
+      168 cycles per RB and serves one carrier.                   NUM_CMUL = 1 is built and a slice serves one
+                                                                  carrier. The locked throughput goal of 104
+                                                                  cycles belongs to NUM_CMUL = 2 and stays open.
 ====  ================================================  ========  ================================================  ================================================
 
 

@@ -72,8 +72,9 @@ Farmington-IRC Specification, section 13.
 
 The configuration registers are cleared by ctl_rst_n only. A core reset
 alone keeps the configuration and clears the event counters, and a link
-reset alone keeps both. While link_rst_n or core_rst_n is asserted, and
-for two link_clk edges after both are released, s_axis_tready is low.
+reset alone keeps both but loses the beats queued in the ingress FIFO.
+While link_rst_n or core_rst_n is asserted, and for two link_clk edges
+after both are released, s_axis_tready is low.
 
 
 5 Power
@@ -107,14 +108,18 @@ The following limits apply to the delivered block.
 
 * The SRAM macro's timing and power are typical-only estimates. Timing
   derates the macro by 10%.
-* A record whose partner arrives more than 3,520 core_clk cycles (4.09 us)
-  later is dropped and counted. The cycles are not counted while the
-  ingress is held by a slice that is busy with paired records.
+* A record whose partner has not arrived within 3,520 core_clk cycles
+  (4.09 us) is dropped and counted, between 3,521 and 3,552 cycles after
+  it arrived. The cycles are not counted while the ingress is held by a
+  slice that is busy with paired records.
 * A pivot at or below 2^-6 is replaced by 2^-6, and the result is flagged
   in egr_tag bit 16. The factors of such a result are not those of the
   given covariance.
 * Results of different slices leave in round-robin order, not in the
   order in which their records arrived.
 * The SRAM contents are not cleared by reset.
-* Carriers are assigned to slices by the carrier map. At NUM_CMUL = 2 a
-  slice serves at most two carriers at the full update rate.
+* Carriers are assigned to slices by the carrier map. The slices are
+  built with NUM_CMUL = 1, so a slice serves one carrier at the full
+  update rate and the block serves at most eight carriers. At reset
+  carrier s goes to slice s for s = 0 to 7, and carriers 8 to 15 are not
+  mapped.

@@ -29,7 +29,7 @@ ctl_clk             in   1                  register clock, core_clk divided by 
 link_clk            in   1                  ingress clock, 390.625 MHz, asynchronous
 core_rst_n          in   1      async       core reset, active low
 ctl_rst_n           in   1      async       register file reset, active low
-link_rst_n          in   1      async       ingress write-side reset, active low
+link_rst_n          in   1      async       ingress reset, active low
 s_axis_tdata        in   256    link_clk    record beat (section 4.1)
 s_axis_tuser        in   33     link_clk    record header, read on beat 0 only (section 4.1)
 s_axis_tvalid       in   1      link_clk    beat valid
@@ -70,7 +70,7 @@ scan_out            out  10                 scan chain outputs, tied low in the 
 
 The ports of the slice are listed in the following table. Every port is
 on core_clk, and rst is synchronous and active high. The slice has one
-parameter, NUM_CMUL (default 2, accepted 1 to 3).
+parameter, NUM_CMUL (default 1, accepted 1 to 3).
 
 ===================  ===  =====  =================================================================
 Port                 Dir  Width  Meaning
@@ -233,9 +233,10 @@ Offset          Name             Access  Reset       Content
 0x004           VERSION          RO      0x00010000  version 1.0
 0x010           DIAG_LOAD        RW      0x00000000  [15:0] diagonal loading d, unsigned Q1.15
 0x014           SKETCH_SCALE     RW      0x00001000  [15:0] sketch scaling s, unsigned Q4.12 (1.0 at reset)
-0x020           CARRIER_MAP0     RW      0xBBAA9988  carriers 0 to 7, nibble c at bits [4c+3:4c]
-0x024           CARRIER_MAP1     RW      0xFFEEDDCC  carriers 8 to 15, nibble c-8 at bits [4(c-8)+3:4(c-8)]
-0x030           COUNTER_CLEAR    WO      \-          writing 1 to bit 0 clears every counter, reads as 0
+0x020           CARRIER_MAP0     RW      0xFEDCBA98  carriers 0 to 7, nibble c at bits [4c+3:4c]
+0x024           CARRIER_MAP1     RW      0x00000000  carriers 8 to 15, nibble c-8 at bits [4(c-8)+3:4(c-8)]
+0x030           COUNTER_CLEAR    WO      \-          writing 1 to bit 0 with wstrb[0] set clears every counter,
+                                                     reads as 0
 0x040           DROP_MALFORMED   RO      0           records dropped as malformed
 0x044           DROP_UNMAPPED    RO      0           records of carriers that are not enabled
 0x100 + 0x10s   RESULTS[s]       RO      0           results of slice s (s = 0 to 7)
@@ -245,8 +246,9 @@ Offset          Name             Access  Reset       Content
 ==============  ===============  ======  ==========  ==========================================================
 
 A carrier map nibble holds the enable in bit 3 and the slice number in
-bits [2:0]. At reset every carrier is enabled, and carriers 2s and 2s+1
-go to slice s.
+bits [2:0]. At reset carriers 0 to 7 are enabled, carrier s going to
+slice s, and carriers 8 to 15 are not enabled. A slice serves one carrier
+at the full update rate (Farmington-IRC Specification, section 3).
 
 An access to an address that is not in the map, or that is not a
 multiple of 4, gets SLVERR, and a read of it returns 0. A write to a
@@ -262,9 +264,10 @@ write has taken effect. The write takes effect at the edge that raises
 s_axil_bvalid, which is the edge after both have been accepted, and a
 second write takes effect only after the response of the first has been
 taken.
-A read returns the value of the register at the edge of its address
-handshake, and s_axil_arready stays low while s_axil_rvalid is high.
-A counter is read as its core_clk value at that edge.
+A read returns the register as it was at the edge that completes its
+address handshake, before any write that takes effect at that edge, and
+s_axil_arready stays low while s_axil_rvalid is high. A counter is read as
+its core_clk value at that edge.
 
 
 7 Handshakes

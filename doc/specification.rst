@@ -43,18 +43,30 @@ top        irc_top    1                           12,000 own       irc_top
 =========  =========  ==========================  ===============  ===============
 
 The slice has one parameter, NUM_CMUL, the number of complex multipliers in
-its LDL engine. Its default is 2 and values from 1 to 3 are accepted. The
+its LDL engine. Values from 1 to 3 are accepted, and the default is 1. The
 top instantiates every slice without a parameter override, so the slice's
-default is the value that is built. NUM_CMUL is fixed by the first
-synthesis of the slice, to the value whose cell count comes nearest
-27,000. At NUM_CMUL = 2 a slice serves two carriers. If another value is
-chosen, its cell count and that of each other value are recorded in this
-section, and the carriers per slice and the throughput limit of section 3
-are revised with it.
+default is the value that is built. NUM_CMUL was fixed by the first
+synthesis of the whole slice, to the value whose cell count comes nearest
+27,000. The counts of that synthesis at the slow corner, with the four
+macros and the clock gates included, are given in the following table.
+
+========  ======  ===============================
+NUM_CMUL  Cells   Difference from 27,000
+========  ======  ===============================
+1         38,851  +11,851
+2         41,206  +14,206
+3         44,672  +17,672
+========  ======  ===============================
+
+NUM_CMUL = 1 comes nearest, so it is built, and a slice serves one
+carrier. Every value lies well above the estimate, because the matrix
+store of the LDL engine and the aligner are each about 10,000 cells, while
+one complex multiplier adds only 2,400 to 3,500. The carriers per slice and
+the throughput limit of section 3 follow from this value.
 
 Carriers are assigned to slices by the carrier map (Farmington-IRC
-Interface Specification, section 6). At reset, carriers 2s and 2s+1 are
-served by slice s.
+Interface Specification, section 6). At reset, carrier s is served by
+slice s for s = 0 to 7, and carriers 8 to 15 are not mapped.
 
 The units of each level are listed in the following tables, in the order
 in which data passes through them.
@@ -92,35 +104,41 @@ output formatter       one result buffer, eight beats per request
 ==============================
 
 A carrier of 100 MHz has 273 RBs, and every RB is updated seven times per
-0.5 ms slot, once per two-symbol group. A slice that serves two carriers
+0.5 ms slot, once per two-symbol group. A slice serves one carrier and
 therefore receives
 
 .. math::
 
-   2 \times 273 \times 7 = 3{,}822 \text{ RBs per slot.}
+   273 \times 7 = 1{,}911 \text{ RBs per slot.}
 
 A slot lasts 0.5 ms x 860.16 MHz = 430,080 core_clk cycles, so the slice
-has 430,080 / 3,822 = 112.5 cycles per RB. With NUM_CMUL = 2 the slice
-must accept a new RB every 104 cycles or fewer, which leaves 7.6% spare
-against 112.5. This limit is the figure rb_interval_cycles of the
-testbench's workload run, which offers records at the full ingress rate so
-that the slice, and not the offered load, sets the interval.
+has 430,080 / 1,911 = 225.05 cycles per RB. The slice must accept a new RB
+every 225 cycles or fewer. At NUM_CMUL = 1 the LDL engine starts an RB
+every 168 cycles (section 7.2), which leaves 25% spare. This interval is
+the figure rb_interval_cycles of the testbench's workload run, which
+offers records at the full ingress rate so that the slice, and not the
+offered load, sets the interval. The run with seed 1 measured 168.00
+cycles. The plan's figure of 104 cycles per RB belongs to NUM_CMUL = 2,
+at which a slice would serve two carriers with 112.5 cycles per RB. The
+built value does not meet it.
 
-The loads on the top's interfaces follow from 16 carriers and two sites,
-that is 61,152 records and 30,576 results per slot. They are given in the
-following table.
+With one carrier per slice the design serves eight carriers, which give
+30,576 records and 15,288 results per slot over both sites. The header
+decode sends at most one record every four core_clk cycles. The top's
+interfaces are sized for 16 carriers, twice that traffic. The loads of
+both cases are given in the following table.
 
-=======================  =====  =========  ====================  ======
-Interface                Width  Clock      Beats                 Load
-=======================  =====  =========  ====================  ======
-ingress (AXI4-Stream)    256    link_clk   2 per site record     62.6%
-broadcast bus            128    core_clk   4 per site record     56.9%
-egress (valid/ready)     128    core_clk   8 per result          56.9%
-=======================  =====  =========  ====================  ======
+=======================  =====  =========  ====================  ===========  ============
+Interface                Width  Clock      Beats                 8 carriers   16 carriers
+=======================  =====  =========  ====================  ===========  ============
+ingress (AXI4-Stream)    256    link_clk   2 per site record     31.3%        62.6%
+broadcast bus            128    core_clk   4 per site record     28.4%        56.9%
+egress (valid/ready)     128    core_clk   8 per result          28.4%        56.9%
+=======================  =====  =========  ====================  ===========  ============
 
-The ingress carries 122.3 M records/s in 244.6 M beats/s against
-390.625 MHz. The broadcast bus and the egress each carry 489.2 M beats/s
-against 860.16 MHz.
+At eight carriers the ingress carries 61.2 M records/s in 122.3 M beats/s
+against 390.625 MHz, and the broadcast bus and the egress each carry
+244.6 M beats/s against 860.16 MHz.
 
 
 4 Record and Result Formats
@@ -329,16 +347,19 @@ schedule uses the following latencies:
 
 With NUM_CMUL multipliers the products alone take 168 / NUM_CMUL cycles
 per RB. The schedules found by the generator are given in the following
-table. The engine must accept a new RB every 104 cycles or fewer at
-NUM_CMUL = 2.
+table, with the cycle of the done pulse counted from the start of the RB.
 
 ========  ====================  ===================  ======================
 NUM_CMUL  Product bound         Interval II          Start to done
 ========  ====================  ===================  ======================
 1         168                   168                  177
-2         84                    86                   132
-3         56                    73                   106
+2         84                    91                   105
+3         56                    88                   106
 ========  ====================  ===================  ======================
+
+The built value, NUM_CMUL = 1, starts an RB every 168 cycles, within the
+limit of section 3. Its latency from the last loaded entry of an RB to the
+done pulse that hands the result to the formatter is 180 cycles.
 
 The joint load unit takes one pair at a time. It needs 8 cycles to take
 the words of a pair and 60 steps to form the joint matrix and send its 36
@@ -503,10 +524,16 @@ after a map change or a reset with skewed sites, would never pair again.
 
 An unmatched head whose age exceeds AGE_LIMIT = 3,520 cycles is dropped,
 its slot freed and the drop counted, whether or not the buffer is full.
-The age is the count of the arrival clock since the record's stamp, so a
-head is dropped once its age reaches 3,521. A head whose carrier has a
-head at the other site is never dropped by age, because it is paired or
-dropped by the order rule instead.
+The age is the count of the arrival clock since the record's stamp. The
+age check visits one slot per site per cycle, so it passes every slot once
+in 32 cycles, and a head is found expired at an age between 3,521 and
+3,552 cycles, the limit plus at most 32 cycles of the sweep. Counted in
+unheld cycles from the head's first beat at the slice port, evt_age_drop
+pulses at the port that age plus 6 cycles later, when the aligner's
+examine stage is free. The slot's credit follows on cred_free one cycle
+later, or later when other credits of the site are owed. A head whose
+carrier has a head at the other site is not dropped by age, because it is
+paired or dropped by the order rule instead.
 
 The limit is the 4 us of inter-site skew that the buffer must absorb
 (3,441 cycles) plus 79 cycles for the credit loop, 4.09 us in all. Paired
@@ -557,8 +584,10 @@ a partner leave by the order drop or the age limit.
 
 The event counters are 32 bits wide, on core_clk in the top, so that a
 one-cycle event pulse is never missed. They wrap modulo 2^32 and are
-cleared by core reset or by a write to COUNTER_CLEAR. The register file
-reads them over the synchronous core-to-ctl path.
+cleared by core reset or by a write to COUNTER_CLEAR, in the first
+core_clk cycle after the write takes effect (Farmington-IRC Interface
+Specification, sections 6 and 8). The register file reads them over the
+synchronous core-to-ctl path.
 
 
 11 Egress
@@ -567,30 +596,35 @@ reads them over the synchronous core-to-ctl path.
 Each slice's formatter holds one complete result and raises res_pending.
 The arbiter grants whole results to the eight slices in round-robin order.
 A grant is a res_pop to the slice, whose eight beats follow without gaps
-and are never stopped, so the collector has no ready. The beats travel
-east along the collector, one register stage per column, into the output
-FIFO.
+and are never stopped, so the collector has no ready. The pop request
+travels west along a chain of one register stage per column, and the
+beats travel east along the collector, one register stage per column,
+into the output FIFO. Each column also has one broadcast stage and one
+credit stage.
 
 The arbiter issues each grant ahead of time, at the cycle that lets the
 granted result's first beat follow the previous result's last beat on the
-collector without a gap. That cycle follows from the round trip of the
-slice's column c, from the cycle of the grant decision to the first beat
-at the output FIFO:
+collector without a gap. The grant is decided from the arbiter's own
+registers in the cycle in which it is issued. That cycle follows from the
+round trip of the slice's column c, from the grant to the first beat at
+the input of the output FIFO:
 
 .. math::
 
-   T_c = 1 + (4 - c) + 2 + (4 - c) = 11 - 2c \text{ cycles}
+   T_c = (4 - c) + 2 + (4 - c) = 10 - 2c \text{ cycles}
 
-for the grant register, the pop stages from the east end back to column c,
-the slice's two cycles from res_pop to its first beat, and the collector
-stages from column c to the east end (11, 9, 7 and 5 cycles for columns 0
-to 3). The slice's res_pending reaches the arbiter through the same
-collector stages, so a granted slice is not considered again for
-T_c + 1 cycles. A grant is issued only while the output FIFO has room for
-every beat already granted and not yet read. The output FIFO holds
-8 + 11 + 2 = 21 beats, a whole result plus the longest round trip plus
+for the pop stages from the east end back to column c, the slice's two
+cycles from res_pop to its first beat, and the collector stages from
+column c to the east end (10, 8, 6 and 4 cycles for columns 0 to 3). The
+slice's res_pending reaches the arbiter through the same collector
+stages, so a granted slice is not considered again for T_c + 1 cycles. A
+grant is issued only while the output FIFO has room for every beat
+already granted and not yet read. The output FIFO holds
+8 + 10 + 2 = 20 beats, a whole result plus the longest round trip plus
 two cycles from a write to its read, so that grants need not wait for the
-FIFO while egr_ready is high.
+FIFO while egr_ready is high. The tag is the same on every beat of a
+result, so the FIFO stores it once per result, in four entries, because
+20 beats touch at most four results.
 
 The FIFO feeds a two-entry skid buffer, whose room depends on its own
 count only, and the output registers at the east edge, which drive
@@ -661,50 +695,64 @@ The effect of each reset asserted alone is given in the following table.
 ===========  ==============================================================  ==============================================
 Reset        Clears                                                          Keeps
 ===========  ==============================================================  ==============================================
-core_rst_n   both sides of the ingress FIFO, the header decode and its       the register file and its AXI4-Lite
-             credits, the broadcast, credit and collector stages, the        handshakes
-             arbiter, output FIFO, skid buffer and output registers, the
-             event counters, and every slice
-ctl_rst_n    the register file, whose registers return to their reset        every core and link unit, which take up the
-             values, and its AXI4-Lite handshakes                            reset configuration by the rules of section 10
-link_rst_n   both sides of the ingress FIFO, and a record in the header      every unit behind the header decode, the
-             decode of which only beat 0 has arrived                         register file and the counters
+core_rst_n   all core logic of the top: the header decode with its credits   the register file, the configuration and the
+             (back to 32), every broadcast, credit and collector stage, the  AXI4-Lite handshakes
+             arbiter, output FIFO, skid buffer and output registers
+             (egr_valid low) and the event counters. The slices get rst two
+             cycles later. Both pointer sets of the ingress FIFO clear, and
+             s_axis_tready is low.
+link_rst_n   both pointer sets of the ingress FIFO, so the beats queued in   every other unit, the register file and the
+             it are lost, and s_axis_tready is low                           counters
+ctl_rst_n    the register file, whose registers return to their reset        every core and link unit, and the counters,
+             values and reach the core one cycle later. The AXI4-Lite ready  which keep running
+             outputs are low during the reset and no response is valid.
 ===========  ==============================================================  ==============================================
 
 Both pointer sets of the ingress FIFO stay clear until both of its sides
 have left reset, so a reset of either side empties the whole FIFO and no
-stale entry is read. A record that the header decode has begun to
-broadcast is completed from the decode's own registers, so a slice never
-receives part of a record. A record cut short at the decode by a link
-reset is discarded without being counted. The SRAM contents are not
-cleared by any reset, and a slot is never read before a record has been
-written to it.
+stale entry is read. Under a link reset alone the header decode finishes
+a record that it has already begun to send, which takes up to three more
+cycles. Its remaining beats come from the FIFO entries, which the read
+side keeps until the record's last beat has been sent and clears
+afterwards. A record that the decode has not begun to send is not sent
+and not counted. A slice therefore never receives part of a record. A
+configuration returned to its reset values by ctl_rst_n is taken up by the
+rules of section 10, the carrier map at the next record boundary and the
+settings at the next RB. The SRAM contents are not cleared by any reset,
+and a slot is not read before a record has been written to it.
 
 13.3 Minimum length
 -------------------
 
-Every reset pin must be held asserted for at least 40 ns. This spans at
-least 15 rising edges of link_clk, 34 of core_clk and 17 of ctl_clk.
-Because every synchronizer is cleared at once by its pin, each part of
-the design is cleared within the number of edges of its own clock given
-in the following table, counted from the assertion of the pin.
+Every reset pin must be held asserted for at least 40 ns, which is 15.6
+link_clk, 34.4 core_clk and 17.2 ctl_clk cycles. Because every
+synchronizer is cleared at once by its pin, each part of the design is
+cleared within the number of edges of its own clock given in the
+following table, counted from the assertion of the pin.
 
-==================================================  ===========  ========
-Part                                                Edges        Time
-==================================================  ===========  ========
-slice flops (two top registers, the slice's entry   4 core_clk   4.7 ns
+==================================================  ================  ========
+Part                                                Edges             Time
+==================================================  ================  ========
+slice flops (two top registers, the slice's entry   4 core_clk        4.7 ns
 register, then the flop)
-ingress FIFO core side, header decode, stages,      1 core_clk   1.2 ns
-egress, event counters
-ingress FIFO link side and its pointer              1 link_clk   2.6 ns
-synchronizers
-register file and its AXI4-Lite handshakes          1 ctl_clk    2.3 ns
-==================================================  ===========  ========
+header decode, stages, egress, event counters       1 core_clk        1.2 ns
+ingress FIFO read side, after a core reset          up to 2 core_clk  2.3 ns
+ingress FIFO read side, after a link reset during   up to 4 core_clk  4.7 ns
+a record
+ingress FIFO write side and its pointer             1 link_clk        2.6 ns
+synchronizer
+register file and its AXI4-Lite handshakes          1 ctl_clk         2.3 ns
+==================================================  ================  ========
 
-The longest need is 4.7 ns, so the minimum length of 40 ns leaves a
-margin of more than eight times. After the pin is released, each domain
-stays in reset for two more edges of its clock, and the slices for five
-more core_clk edges.
+The top needs the pin for about two link_clk and three core_clk cycles
+(8.6 ns). A link reset must hold the read side of the ingress FIFO until
+the header decode has sent the rest of a record it has begun, up to three
+core_clk cycles, and each side of the FIFO must have cleared before the
+other side's copy of the reset, a two-flop synchronizer on that side's
+clock, is released. The minimum length of 40 ns leaves a margin of more
+than four times. After the pin is released, each domain stays in reset
+for two more edges of its clock, and the slices for five more core_clk
+edges.
 
 
 14 Test
@@ -854,31 +902,61 @@ has no characterized power. This gives 12 mW per slice and 96 mW for the
 
 The latency of an RB is counted in core_clk cycles from the last ingress
 beat of the later of its two records to the first and to the last beat of
-its result at the egress pins, with egr_ready high and no other traffic.
-The rebanked buffer must not be slower than the original banking. The
-figures are given in the following table, as ranges over all eight
-slices.
+its result at the egress pins, with egr_ready high, no other traffic and
+NUM_CMUL = 1. The rebanked buffer must not be slower than the original
+banking. The figures are given in the following table, as ranges over all
+eight slices.
 
 ===========================================  ============  ===========  ==========
 Banking                                      First beat    Last beat    Source
 ===========================================  ============  ===========  ==========
-original, one 256x64 macro per site          232 to 239    239 to 246   derived
-rebanked, two 128x64 macros per site         232 to 239    239 to 246   measured
+original, one 256x64 macro per site          281 to 288    288 to 295   derived
+rebanked, two 128x64 macros per site         277 to 284    284 to 291   measured
 ===========================================  ============  ===========  ==========
 
-The rebanked figures were measured in eight runs of the testbench's
-latency test (seeds 1 to 8, each with its own phase of link_clk against
-core_clk), each of 32 pairs sent one at a time, two on every carrier, with
-site A last in one and site B last in the other. The original figures are
-derived from them.
-In both bankings a word read takes one cycle from the address register to
-the read data register, and the rebanking adds no register stage, only
-the bank select inside that cycle, so the cycle counts are the same.
+The rebanked figures were measured in the testbench's latency run, seeds
+1 to 4, each with its own phase of link_clk against core_clk, and each of
+32 pairs sent one at a time, four to every slice, with site A last in two
+of them and site B last in the other two. Seeds 1, 2 and 4 gave 277 to
+283 and 284 to 290 cycles, and seed 3 gave 277 to 284 and 284 to 291.
 
-The spread of seven cycles has two causes, which follow from the
-structure of the top. A slice in column c receives
-its records c + 1 broadcast stages after the decode, its res_pending
-reaches the arbiter through 4 - c collector stages, and its round trip is
-11 - 2c cycles, so each column further east is two cycles faster and
-column 3 is six cycles faster than column 0. The phase of link_clk against
-core_clk at the ingress crossing adds one cycle.
+The original figures are derived from the measured ones, not simulated.
+A single 256x64 macro is 64 bits wide, so it needs two write cycles for
+each 128-bit broadcast beat. The slice path is therefore one cycle longer
+when a record's last beat comes alone, and four cycles longer when the
+record's four beats come back to back, as they do from the header decode.
+The rebanked buffer writes a beat into both banks in one cycle, and a word
+read takes one cycle from the address register to the read data register
+in both bankings, so the rebanked figures do not exceed the original's.
+
+The parts of the first-beat latency of a slice in column c, derived from
+the RTL, are given in the following table. h is the number of cycles that
+the record waits in the header decode for an earlier record, 0 in an idle
+design, and k = 3 is the index of the record's last broadcast beat.
+
+=====================================================  ================
+Part                                                   Cycles
+=====================================================  ================
+ingress crossing, to the header decode                 2 to 3
+header decode and broadcast, to the slice port         h + 1 + c + k
+slice port, last beat to the first pair word           9
+pair stream                                            8
+joint load, to the last entry into the engine          about 61
+LDL engine, last entry to done                         180
+formatter, done to res_pending                         1
+res_pending to egr_valid                               17 - 3c
+=====================================================  ================
+
+The last part is the 4 - c collector stages that bring res_pending to the
+arbiter, the round trip of 10 - 2c cycles (section 11), and one cycle each
+for the output FIFO, the skid buffer and the output registers. With h = 0
+the parts add up to 282 - 2c to 283 - 2c cycles. The four runs measured
+283 - 2c in 122 of their 128 pairs and 284 - 2c in the other six, one
+cycle more than the sum at both ends of the range. That cycle has not
+been traced to a part. The front end's figure is the only one given
+approximately.
+
+Each column further east is two cycles faster, because its records pass
+c more broadcast stages while its result takes 3c fewer cycles on the way
+out. The phase of link_clk against core_clk at the ingress crossing adds
+one cycle, and together they give the spread of seven cycles.

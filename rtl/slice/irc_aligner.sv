@@ -23,6 +23,7 @@ module irc_aligner
 
   // oldest open pair and its headers
   output logic                pair_avail,
+  output logic                pair_held,
   output logic [4:0]          pair_slot_a,
   output logic [4:0]          pair_slot_b,
   output logic [HDR_W-1:0]    hdr_a,
@@ -369,6 +370,7 @@ module irc_aligner
   logic [5:0] pair_count;
 
   assign pair_avail  = pair_count != 6'd0 && !fetch_valid && !act_valid;
+  assign pair_held   = pair_count != 6'd0;
   assign pair_slot_a = pair_head[0];
   assign pair_slot_b = pair_head[1];
 

@@ -97,6 +97,7 @@ module irc_slice
   logic [4:0]        wr_slot;
   logic [1:0]        wr_beat;
   logic              pair_avail;
+  logic              pair_held;
   logic [4:0]        pair_slot_a;
   logic [4:0]        pair_slot_b;
   logic              pair_take;
@@ -123,6 +124,7 @@ module irc_slice
     .wr_slot        (wr_slot),
     .wr_beat        (wr_beat),
     .pair_avail     (pair_avail),
+    .pair_held      (pair_held),
     .pair_slot_a    (pair_slot_a),
     .pair_slot_b    (pair_slot_b),
     .pair_take      (pair_take),
@@ -297,7 +299,7 @@ module irc_slice
       evt_order_drop <= '0;
     end else begin
       cred_free      <= aligner_cred_free;
-      cred_paired    <= pair_avail || reader_busy;
+      cred_paired    <= pair_held || reader_busy;
       evt_result     <= eng_done;
       evt_floor      <= eng_done && eng_tag[16];
       evt_age_drop   <= aligner_age_drop;
