@@ -17,6 +17,7 @@ import sys
 
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
+M4_PITCH   = 0.048
 M5_PITCH   = 0.048
 M7_PITCH   = 0.064
 M7_OFFSET  = 0.016
@@ -41,6 +42,7 @@ SLICE_ASPECT      = 1.5
 SLICE_CORE_MARGIN = 1.08
 SLICE_KEEPOUT_X   = 2.16
 SLICE_KEEPOUT_Y   = 1.08
+SLICE_BANK_GAP    = 0.48
 
 # Site A's banks stack in the north-west corner and site B's in the north-east
 # corner. The macro's pins are on its west edge in R0, so site A is mirrored
@@ -208,11 +210,14 @@ def plan_slice(args, lef_dir):
             round(SLICE_CORE_MARGIN + core_w, 4), round(SLICE_CORE_MARGIN + core_h, 4))
     die = (0.0, 0.0, round(core[2] + SLICE_CORE_MARGIN, 4), round(core[3] + SLICE_CORE_MARGIN, 4))
 
-    # Banks flush with the core's north and side edges
+    # Banks flush with the core's north and side edges. The SRAM's pins lie on
+    # M4 tracks only when its origin is on the M4 pitch, so the stack is moved
+    # down to the pitch below the edge. Abutted banks leave the top pin's wire
+    # against the upper bank's M4 obstruction, so a gap of ten tracks parts them.
     macros = []
     for role, pattern, side, level, orient in SLICE_BANKS:
         x = core[0] if side == "west" else round(core[2] - sram_w, 4)
-        y = round(core[3] - (level + 1) * sram_h, 4)
+        y = snap(core[3] - (level + 1) * sram_h - level * SLICE_BANK_GAP, M4_PITCH, "down")
         macros.append({"role": role, "pattern": pattern, "master": SRAM_MASTER,
                        "x": x, "y": y, "orient": orient, "pins": "centre"})
     found = [name for name, _ in srams]

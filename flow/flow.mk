@@ -27,10 +27,53 @@ orfs = $(MAKE) --no-print-directory -C $(call level_dir,$(1)) -f $(FLOW_HOME)/Ma
 SLICE_ABSTRACT := $(BUILD)/irc_slice/abstract
 FLOOR_SCRIPTS  := $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/scripts/macro_place.tcl \
                   $(FLOW_DIR)/scripts/pin_constraints.tcl $(FLOW_DIR)/scripts/scan_swap.tcl \
-                  $(FLOW_DIR)/scripts/scan_chains.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
+                  $(FLOW_DIR)/scripts/scan_chains.tcl
+PLACE_SCRIPTS  := $(FLOW_DIR)/scripts/scan_chains.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
+FINAL_SCRIPTS  := $(FLOW_DIR)/scripts/final_timing.tcl $(FLOW_DIR)/scripts/slack_table.tcl
 
-.PHONY: $(foreach level,$(LEVELS),$(level)-floorplan $(level)-place $(level)-def $(level)-picture $(level)-report) \
-        irc_slice-views flow-ci flow-clean
+cts_scripts_irc_slice := $(FLOW_DIR)/scripts/cts_macro_clocks.tcl $(FLOW_DIR)/scripts/cts_repair.tcl
+cts_scripts_irc_top   := $(FLOW_DIR)/scripts/cts_macro_clocks.tcl $(FLOW_DIR)/scripts/cts_top.tcl \
+                         $(FLOW_DIR)/scripts/clock_arrival.tcl $(FLOW_DIR)/scripts/egress_registers.tcl \
+                         $(FLOW_DIR)/scripts/egress_branch.tcl $(FLOW_DIR)/scripts/cts_repair.tcl
+route_scripts_irc_top := $(FLOW_DIR)/scripts/grt_hold_clocks.tcl $(FLOW_DIR)/scripts/grt_constraints.tcl
+final_scripts_irc_top := $(FLOW_DIR)/scripts/layer_rc.tcl
+place_scripts_irc_top := $(FLOW_DIR)/scripts/egress_region.tcl $(FLOW_DIR)/scripts/egress_registers.tcl
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-floorplan $(level)-place $(level)-def $(level)-picture $(level)-report \
+          $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clocks) \
+        irc_slice-views irc_slice-views-placed irc_top-bumps signoff-scripts clocks-selftest flow-ci flow-clean
+
+# -----------------------------------------------------------------------------
+# Stage stamps
+# -----------------------------------------------------------------------------
+
+# A stage's stamp holds its sections of the level's config.mk and the hashes
+# of its scripts, and is rewritten only when they change, so that an edit of
+# one stage's settings redoes that stage and those after it.
+#
+# $(call stage_stamp,STAMP,LEVEL,SECTION TITLES,FILES)
+define stage_stamp
+	@mkdir -p $(dir $(1))
+	@{ awk -v sections='^($(3))$$' '/^# -+$$/ {header = !header; next} \
+	     header {title = substr($$0, 3); next} title ~ sections' $(FLOW_DIR)/$(2)/config.mk; \
+	   sha256sum $(4) /dev/null; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(BUILD)/%/stamps/floorplan.sha256: FORCE
+	$(call stage_stamp,$@,$*,Design|Libraries and corners|Floorplan,$(FLOOR_SCRIPTS) $(FLOW_DIR)/scripts/pdn_$(subst irc_,,$*).tcl)
+
+$(BUILD)/%/stamps/place.sha256: FORCE
+	$(call stage_stamp,$@,$*,Placement,$(PLACE_SCRIPTS) $(place_scripts_$*))
+
+$(BUILD)/%/stamps/cts.sha256: FORCE
+	$(call stage_stamp,$@,$*,Clock tree,$(cts_scripts_$*))
+
+$(BUILD)/%/stamps/route.sha256: FORCE
+	$(call stage_stamp,$@,$*,Routing,$(route_scripts_$*))
+
+$(BUILD)/%/stamps/final.sha256: FORCE
+	$(call stage_stamp,$@,$*,Finishing|Reports,$(FINAL_SCRIPTS) $(final_scripts_$*))
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -45,16 +88,16 @@ $(BUILD)/irc_top/floorplan/floorplan.mk: $(BUILD)/irc_top/synth/irc_top.v $(SLIC
 
 define level_rules
 $(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan/floorplan.mk $(PROJECT)/constraints/$(1).func.sdc \
-                                      $(FLOW_DIR)/$(1)/config.mk $(FLOOR_SCRIPTS) $(FLOW_DIR)/scripts/$(2)
+                                      $(BUILD)/$(1)/stamps/floorplan.sha256
 	rm -rf $(call results,$(1)) $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(call results,$(1))
 	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
 	cp $(PROJECT)/constraints/$(1).func.sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) floorplan
 
-$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb
+$(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(BUILD)/$(1)/stamps/place.sha256
 	rm -f $(call results,$(1))/3_*
-	$(call orfs,$(1)) place
+	$(call orfs,$(1)) do-place
 
 $(call results,$(1))/3_place.def: $(call results,$(1))/3_place.odb $(FLOW_DIR)/scripts/write_def.tcl
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_write_def STAGE=3_place
@@ -66,38 +109,131 @@ $(BUILD)/$(1)/$(1)_placed.png: $(call results,$(1))/3_place.def $(FLOW_DIR)/scri
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_image.tcl RUN_LOG_NAME_STEM=3_save_image \
 	  STAGE=3_place IMAGE=$$@
 
-$(1)-report: $(call results,$(1))/3_place.odb
-	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report STAGE=3_place
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(BUILD)/$(1)/stamps/cts.sha256
+	rm -f $(call results,$(1))/4_* $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$(call orfs,$(1)) do-cts
+
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(BUILD)/$(1)/stamps/route.sha256
+	rm -f $(call results,$(1))/5_* $(call results,$(1))/6_*
+	$(call orfs,$(1)) do-5_1_grt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(BUILD)/$(1)/stamps/final.sha256
+	rm -f $(call results,$(1))/6_*
+	$(call orfs,$(1)) do-finish
+
+$(call results,$(1))/6_final.def $(call results,$(1))/6_final.spef: $(call results,$(1))/6_final.odb
+
+$(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.def $(FLOW_DIR)/scripts/gds_pins.py
+	$(call orfs,$(1)) do-gds
+	$(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $$@
+
+$(BUILD)/$(1)/final/$(1).def: $(call results,$(1))/6_final.def
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/final/$(1).gds: $(call results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(BUILD)/$(1)/$(1)_final.png: $(call results,$(1))/6_final.def $(FLOW_DIR)/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE="$(VIEWER_EXE) -gui" \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_image.tcl RUN_LOG_NAME_STEM=6_save_image \
+	  STAGE=6_final IMAGE=$$@
+
+# REPORT_STAGE names a saved stage: 3_place, 4_cts, 5_1_grt, 5_route or 6_final.
+$(1)-report: $(call results,$(1))/$(REPORT_STAGE).odb
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report STAGE=$(REPORT_STAGE)
+
+# Clock skew, insertion and slew of CLOCK_STAGE; fails where a limit is broken.
+$(1)-clocks: $(call results,$(1))/$(CLOCK_STAGE).odb $(PROJECT)/scripts/report_clocks.tcl
+	$(call orfs,$(1)) run RUN_SCRIPT=$(PROJECT)/scripts/report_clocks.tcl \
+	  RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clocks STAGE=$(CLOCK_STAGE) CLOCK_PAIRS="$(clock_pairs_$(1))"
 
 $(1)-floorplan: $(call results,$(1))/2_floorplan.odb
 $(1)-place: $(call results,$(1))/3_place.odb
 $(1)-def: $(call results,$(1))/3_place.def
 $(1)-picture: $(BUILD)/$(1)/$(1)_placed.png
+$(1)-cts: $(call results,$(1))/4_cts.odb
+$(1)-grt: $(call results,$(1))/5_1_grt.odb
+$(1)-route: $(call results,$(1))/5_route.odb
+$(1)-final: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/$(1)_final.png
 endef
 
-$(eval $(call level_rules,irc_slice,pdn_slice.tcl))
-$(eval $(call level_rules,irc_top,pdn_top.tcl))
+REPORT_STAGE ?= 3_place
+CLOCK_STAGE  ?= 6_final
+
+# Related clocks whose skew counts at the registers that cross between them
+clock_pairs_irc_top := ctl_clk:core_clk
+
+$(eval $(call level_rules,irc_slice))
+$(eval $(call level_rules,irc_top))
 
 $(call results,irc_slice)/2_floorplan.odb: $(BUILD)/macros.mk
 
 $(call results,irc_top)/2_floorplan.odb: $(SLICE_ABSTRACT)/irc_slice.lef \
   $(SLICE_ABSTRACT)/irc_slice_slow.lib $(SLICE_ABSTRACT)/irc_slice_fast.lib
 
+# The top's GDS holds the slice's.
+$(call results,irc_top)/6_final.gds: $(BUILD)/irc_slice/final/irc_slice.gds
+
 # -----------------------------------------------------------------------------
 # Slice views for the top
 # -----------------------------------------------------------------------------
 
 # One session a corner: with both loaded, the fast view takes the slow
-# clock-to-output and hides hold misses at the top.
-$(SLICE_ABSTRACT)/irc_slice_%.lib: $(call results,irc_slice)/3_place.odb $(FLOW_DIR)/scripts/write_abstract.tcl
+# clock-to-output and hides hold misses at the top. The final views come from
+# the routed slice; the placed ones let the top start early.
+SLICE_VIEW_CORNERS := slow fast typical
+
+$(SLICE_ABSTRACT)/irc_slice_%.lib: $(call results,irc_slice)/6_final.odb $(FLOW_DIR)/scripts/write_abstract.tcl
 	mkdir -p $(@D)
 	$(call orfs,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* STAGE=3_place ABSTRACT_DIR=$(@D)
+	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* STAGE=6_final ABSTRACT_DIR=$(@D)
 
 $(SLICE_ABSTRACT)/irc_slice.lef: $(SLICE_ABSTRACT)/irc_slice_slow.lib
 
-irc_slice-views: $(SLICE_ABSTRACT)/irc_slice.lef $(SLICE_ABSTRACT)/irc_slice_slow.lib \
-                 $(SLICE_ABSTRACT)/irc_slice_fast.lib
+$(SLICE_ABSTRACT)_placed/irc_slice_%.lib: $(call results,irc_slice)/3_place.odb $(FLOW_DIR)/scripts/write_abstract.tcl
+	mkdir -p $(@D)
+	$(call orfs,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_placed_$* CORNERS=$* STAGE=3_place ABSTRACT_DIR=$(@D)
+
+$(SLICE_ABSTRACT)_placed/irc_slice.lef: $(SLICE_ABSTRACT)_placed/irc_slice_slow.lib
+
+irc_slice-views: $(SLICE_ABSTRACT)/irc_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ABSTRACT)/irc_slice_$(corner).lib)
+
+irc_slice-views-placed: $(SLICE_ABSTRACT)_placed/irc_slice.lef \
+                        $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_ABSTRACT)_placed/irc_slice_$(corner).lib)
+
+# -----------------------------------------------------------------------------
+# Supply bumps of the top
+# -----------------------------------------------------------------------------
+
+# Feed points of the M8/M9 mesh for the sign-off drop analysis, and the
+# flow's own estimate of the drop at them.
+$(BUILD)/irc_top/final/bumps.csv: $(call results,irc_top)/6_final.odb $(FLOW_DIR)/scripts/bumps.tcl
+	mkdir -p $(@D)
+	$(call orfs,irc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/bumps.tcl RUN_LOG_NAME_STEM=6_bumps BUMP_FILE=$@
+
+irc_top-bumps: $(BUILD)/irc_top/final/bumps.csv
+
+# -----------------------------------------------------------------------------
+# Project checks of the final databases
+# -----------------------------------------------------------------------------
+
+signoff-scripts: irc_slice-clocks irc_top-clocks
+
+# The clock report must fail on the placed slice, whose clock has no tree.
+clocks-selftest: $(call results,irc_slice)/3_place.odb
+	@if $(MAKE) --no-print-directory irc_slice-clocks CLOCK_STAGE=3_place > $(BUILD)/irc_slice/clocks_selftest.log 2>&1; then \
+	  echo "report_clocks.tcl passed a slice without a clock tree"; exit 1; \
+	else \
+	  grep "FAIL" $(BUILD)/irc_slice/clocks_selftest.log; \
+	  echo "report_clocks.tcl fails on the placed slice, as it should"; \
+	fi
 
 # -----------------------------------------------------------------------------
 # CI: the slice through global placement

@@ -28,6 +28,7 @@ export CORNER              = WC
 export CORNERS             = slow fast
 export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # The platform sets this list after the design's settings, so it is
 # overridden. DFFHQx4 has no scan twin.
@@ -53,6 +54,36 @@ export MAX_ROUTING_LAYER   = M6
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.62
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Skew bounded to 30 ps, the port register limit, and slew kept under the
+# 60 ps clock pin limit at the typical corner.
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_macro_clocks.tcl
+export CTS_DETACHED_MACROS    = fakeram7_128x64
+export CTS_ARGS               = -max_skew 30 -max_slew 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+export CLOCK_TREE_SDC_FILE    = $(SDC_FILE)
+
+# The SRAMs need 50 ps of hold at every corner; the margin covers the few ps
+# that flat timing reads worse than the block alone.
+export HOLD_SLACK_MARGIN      = 10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
 
 # -----------------------------------------------------------------------------
 # Reports

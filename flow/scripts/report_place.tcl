@@ -1,5 +1,5 @@
 # =============================================================================
-# report_place.tcl  --  slack per clock and congestion of a placed stage
+# report_place.tcl  --  slack per clock and congestion of a saved stage
 # =============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -7,39 +7,28 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 read_sdc $::env(RESULTS_DIR)/$::env(STAGE).sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics by stage: the final SPEF for each corner, extraction of a routed
+# stage, estimates before that
+set stage_number [string index $::env(STAGE) 0]
+if { $stage_number >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+set spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+if { [file exists $spef] } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} elseif { $stage_number >= 5 && $::env(STAGE) != "5_1_grt" } {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+report_design_area
 
 # Setup at the slow corner, hold at both
-puts [format "%-10s %-6s %10s %12s %10s" clock corner wns_ps tns_ps endpoints]
-foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
-  group_path -name $clock -to [get_clocks $clock]
-}
-foreach clock [lsort [lmap c [all_clocks] { get_name $c }]] {
-  foreach {corner delay} {slow max slow min fast min} {
-    sta::redirect_string_begin
-    report_checks -path_delay $delay -path_group $clock -corner $corner -format end \
-      -group_path_count 100000 -endpoint_path_count 1
-    set text [sta::redirect_string_end]
-    set worst ""
-    set total 0.0
-    set count 0
-    foreach line [split $text "\n"] {
-      if { [regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack] } {
-        incr count
-        if { $worst == "" || $slack < $worst } {
-          set worst $slack
-        }
-        if { $slack < 0 } {
-          set total [expr { $total + $slack }]
-        }
-      }
-    }
-    if { $count > 0 } {
-      puts [format "%-10s %-6s %10.1f %12.1f %10d  (%s)" $clock $corner $worst $total $count \
-        [expr { $delay == "max" ? "setup" : "hold" }]]
-    }
-  }
-}
+source [file join [file dirname [info script]] slack_table.tcl]
+slack_table
 set report $::env(REPORTS_DIR)/$::env(STAGE)_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} > $report
 report_checks -path_delay min -corner fast -group_path_count 5 >> $report
@@ -58,9 +47,11 @@ dict for {flavour count} $counts {
   puts [format "%-5s %7d cells %5.1f%%" $flavour $count [expr { 100.0 * $count / max($total, 1) }]]
 }
 
-# Congestion at a trial global route of a copy
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(FASTROUTE_TCL)
-set congestion $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
-set routable [check_routability -allow_congestion -report_file $congestion]
-puts "routability: [expr { $routable ? {clean} : {overflow, see} }] $congestion"
+# Congestion at a trial global route of a copy, until the design is routed
+if { $stage_number < 5 } {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source $::env(FASTROUTE_TCL)
+  set congestion $::env(REPORTS_DIR)/$::env(STAGE)_congestion.rpt
+  set routable [check_routability -allow_congestion -report_file $congestion]
+  puts "routability: [expr { $routable ? {clean} : {overflow, see} }] $congestion"
+}

@@ -22,8 +22,17 @@ gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# At the top's scale cells fall below a pixel, so the density map shows them.
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# A routed stage shows its signal and clock wires. A placed one shows the
+# density map, since at the top's scale cells fall below a pixel.
+if { [string index $::env(STAGE) 0] >= 5 } {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # Die area at about 1,600 pixels across
 set die [[ord::get_db_block] getDieArea]

@@ -77,6 +77,21 @@ proc scan_shares { domains chain_count } {
   if { [llength $names] > $chain_count } {
     utl::error FLW 13 "[llength $names] clock domains for $chain_count chains"
   }
+
+  # Fixed shares, domain:chains, where the constraints tie the scan ports to
+  # domains; chains follow the domains in name order.
+  if { [info exists ::env(SCAN_CHAIN_SHARES)] } {
+    set shares [dict create]
+    foreach entry $::env(SCAN_CHAIN_SHARES) {
+      lassign [split $entry :] domain count
+      dict set shares $domain $count
+    }
+    if { [lsort [dict keys $shares]] != $names || [tcl::mathop::+ {*}[dict values $shares]] != $chain_count } {
+      utl::error FLW 14 "SCAN_CHAIN_SHARES $::env(SCAN_CHAIN_SHARES) does not fit domains $names and $chain_count chains"
+    }
+    return $shares
+  }
+
   set shares [dict create]
   foreach domain $names {
     dict set shares $domain 1

@@ -26,8 +26,17 @@ close $source
 close $sink
 read_sdc $filtered
 
+# The routed stage's SPEF, estimates before that
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if { [string index $::env(STAGE) 0] >= 4 } {
+  set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]
