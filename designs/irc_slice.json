@@ -57,7 +57,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=egress +seed=4",
+      "+test=skew +seed=5",
+      "+test=drops +seed=6",
+      "+test=remap +seed=7",
+      "+test=events +seed=8",
+      "+test=backpressure +seed=9",
+      "+test=config +seed=10"
     ],
     "instance": "dut.u_slice0"
   },

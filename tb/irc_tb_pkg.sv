@@ -6,10 +6,10 @@ package irc_tb_pkg;
   // --------------------------------------------------------------------------
   // Latency table, core cycles from the last ingress beat of the later record
   // --------------------------------------------------------------------------
-  localparam int LATENCY_FIRST_MIN = 232;
-  localparam int LATENCY_FIRST_MAX = 239;
-  localparam int LATENCY_LAST_MIN  = 239;
-  localparam int LATENCY_LAST_MAX  = 246;
+  localparam int LATENCY_FIRST_MIN = 277;
+  localparam int LATENCY_FIRST_MAX = 284;
+  localparam int LATENCY_LAST_MIN  = 284;
+  localparam int LATENCY_LAST_MAX  = 291;
 
   // --------------------------------------------------------------------------
   // Timing and rates
@@ -18,8 +18,8 @@ package irc_tb_pkg;
   localparam real LINK_PERIOD_NS     = 2.560;
   localparam real RESET_MIN_NS       = 40.0;
   localparam real MISSION_RB_CYCLES  = 430080.0 / 1911.0;
-  localparam real EGRESS_MISSION     = 0.569;
-  localparam real RB_INTERVAL_GOAL   = 104.0;
+  localparam real EGRESS_MISSION     = 0.284;
+  localparam real RB_INTERVAL_LIMIT  = 225.0;
   localparam int  AGE_LIMIT          = 3520;
   localparam int  CONFIG_MARGIN      = 8;
   localparam int  RESULT_DEADLINE    = 1000;
@@ -28,6 +28,7 @@ package irc_tb_pkg;
   // --------------------------------------------------------------------------
   // Slot position and case tables
   // --------------------------------------------------------------------------
+  localparam int NUM_CARRIERS = 8;
   localparam int NUM_RB       = 273;
   localparam int NUM_GROUPS   = 7;
   localparam int SLOT_SEQ     = NUM_RB * NUM_GROUPS;
@@ -50,8 +51,9 @@ package irc_tb_pkg;
 
   localparam logic [31:0] ID_VALUE           = 32'h4952_4331;
   localparam logic [31:0] VERSION_VALUE      = 32'h0001_0000;
-  localparam logic [31:0] MAP0_RESET         = 32'hBBAA_9988;
-  localparam logic [31:0] MAP1_RESET         = 32'hFFEE_DDCC;
+  localparam logic [31:0] MAP0_RESET         = 32'hFEDC_BA98;
+  localparam logic [31:0] MAP1_RESET         = 32'h0000_0000;
+  localparam bit [15:0]   MAPPED_CARRIERS    = 16'h00FF;
   localparam logic [31:0] SCALE_RESET        = 32'h0000_1000;
 
   localparam logic [1:0]  RESP_OKAY          = 2'b00;
@@ -95,6 +97,7 @@ package irc_tb_pkg;
     int       seen;
     longint   done_cycle [2];
     longint   offer_cycle;
+    longint   due_cycle;
   } expect_t;
 
   // --------------------------------------------------------------------------

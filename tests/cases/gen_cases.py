@@ -20,11 +20,14 @@ NUM_RANDOM = 192
 NUM_FLOOR  = 16
 SEED       = 20250
 
-# (diag_load, sketch_scale); setting 0 is the register reset state
+# (diag_load, sketch_scale); setting 0 is the register reset state. Each
+# step changes one register, so no result can mix two settings, and between
+# them the settings set every bit of the loading below 0x1000 and of the
+# scaling below 0x1800 except bit 11.
 SETTINGS = [
     (0x0000, 0x1000),
-    (0x0800, 0x1000),
-    (0x0800, 0x0C00),
+    (0x0FFF, 0x1000),
+    (0x0FFF, 0x17FF),
 ]
 
 ANT = model.NUM_ANT
