@@ -182,14 +182,20 @@ check-withdrawn-selftest:
 	  echo "check_withdrawn_macro.py fails on tests/cases/withdrawn_macro.v, as it should"; \
 	fi
 
-quick-%: FORCE
-	$(SIGNOFF) run signoff/irc_$*.toml --only lock,design,bench
+# The top's run draws mutants over every module, the slice's own tested
+# where it stands in the top's bench.
+quick-top: FORCE
+	$(SIGNOFF) run signoff/irc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/quick_top
+
+quick-slice: FORCE
+	$(SIGNOFF) run signoff/irc_slice.toml --only lock,design,bench --out $(BUILD)/signoff/quick_slice
 
 early-slice: $(SLICE_PLACED_DEF)
-	$(SIGNOFF) run signoff/irc_slice.toml --early $<
+	$(SIGNOFF) run signoff/irc_slice.toml --early $< --out $(BUILD)/signoff/early_slice
 
-early-top: $(TOP_SYNTH)/irc_top.v
-	$(SIGNOFF) run signoff/irc_top.toml --early $<
+early-top: $(TOP_SYNTH)/irc_top.v irc_slice-views-placed
+	$(SIGNOFF) run signoff/irc_top.toml --early $< --out $(BUILD)/signoff/early_top \
+	  -D slice_views=build/irc_slice/abstract_placed
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -216,3 +222,197 @@ clean:
 	rm -rf $(BUILD)/irc_slice $(BUILD)/irc_top $(BUILD)/tests $(BUILD)/macros.mk
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Project sign-off checks
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-own signoff-run-slice signoff-run-top check-floorplan check-targets \
+        check-targets-selftest xcheck xcheck-selftest scan-shift scan-slice scan-top scan-selftest \
+        flat-timing flat-timing-selftest own-selftest
+
+CHECKS       ?= $(BUILD)/checks
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+SLICE_RUN    ?= $(SIGNOFF_RUNS)/irc_slice
+TOP_RUN      ?= $(SIGNOFF_RUNS)/irc_top
+
+SLICE_FINAL_NETLIST := $(call results,irc_slice)/6_final.v
+TOP_FINAL_NETLIST   := $(call results,irc_top)/6_final.v
+
+# Layout to GDS, the sign-off runs, then every check, each run after a failure.
+SIGNOFF_BUILD := synth-slice irc_slice-final irc_slice-views synth-top irc_top-final irc_top-bumps
+SIGNOFF_STEPS := signoff-run-slice signoff-run-top signoff-own signoff-scripts check-withdrawn check-floorplan
+OWN_STEPS     := check-targets xcheck scan-slice scan-top flat-timing
+
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(1); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+signoff-own:
+	$(call run_steps,$(OWN_STEPS))
+
+signoff-run-slice:
+	$(SIGNOFF) run signoff/irc_slice.toml
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/irc_top.toml
+
+own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest
+
+# Both levels are checked before the result is given.
+check-floorplan:
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py irc_slice --def $(BUILD)/irc_slice/final/irc_slice.def \
+	  --floorplan $(BUILD)/irc_slice/floorplan/floorplan.json --config flow/irc_slice/config.mk \
+	  --netlist $(SLICE_SYNTH)/irc_slice.v || status=1; \
+	$(PYTHON) scripts/check_floorplan.py irc_top --def $(BUILD)/irc_top/final/irc_top.def \
+	  --floorplan $(BUILD)/irc_top/floorplan/floorplan.json --config flow/irc_top/config.mk \
+	  --lef $(SLICE_ABSTRACT)/irc_slice.lef || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Targets of the final layouts
+# ----------------------------------------------------------------------------
+
+TARGET_INPUTS = --slice-def $(BUILD)/irc_slice/final/irc_slice.def --slice-netlist $(SLICE_SYNTH)/irc_slice.v \
+                --slice-lef $(SLICE_ABSTRACT)/irc_slice.lef --top-def $(BUILD)/irc_top/final/irc_top.def
+
+check-targets:
+	$(PYTHON) scripts/check_targets.py $(TARGET_INPUTS) \
+	  --slice-report $(SLICE_RUN)/report.json --top-report $(TOP_RUN)/report.json
+
+# The check must fail on a slice whose drop is over its share.
+check-targets-selftest:
+	@mkdir -p $(CHECKS)/selftest
+	@echo '{"figures": {"ir_drop_pct": 1.4}}' > $(CHECKS)/selftest/slice_report.json
+	@echo '{"figures": {"ir_drop_pct": 1.5}}' > $(CHECKS)/selftest/top_report.json
+	@if $(PYTHON) scripts/check_targets.py $(TARGET_INPUTS) --slice-report $(CHECKS)/selftest/slice_report.json \
+	    --top-report $(CHECKS)/selftest/top_report.json > $(CHECKS)/selftest/targets.log 2>&1; then \
+	  echo "check_targets.py passed a slice drop of 1.4%"; exit 1; \
+	else \
+	  grep "FAIL" $(CHECKS)/selftest/targets.log; \
+	  echo "check_targets.py fails on a slice drop of 1.4%, as it should"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Cell models for simulation
+# ----------------------------------------------------------------------------
+
+# The kit models RVT cells only; the LVT and SLVT cells differ in the name's
+# suffix alone, so each file is read three times under the three names.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
+KIT_MODELS     := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+
+$(CELL_MODELS): $(KIT_MODELS)
+	mkdir -p $(@D)
+	for vt in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done > $@.new
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Four-state run from X
+# ----------------------------------------------------------------------------
+
+XCHECK_FILES = $(CELL_MODELS) $(TOP_RTL) models/fakeram7_128x64.sv tests/xcheck/irc_xcheck_tb.sv
+
+xcheck: $(CELL_MODELS)
+	$(call xcheck_run,irc_xcheck_tb,$(XCHECK_FILES),,$(CHECKS)/xcheck/run.log)
+
+# The check must fail when it samples before the resets have acted.
+xcheck-selftest: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xcheck
+	@if $(MAKE) --no-print-directory xcheck-early > $(CHECKS)/xcheck/selftest.log 2>&1; then \
+	  echo "irc_xcheck_tb passed outputs sampled from time zero"; exit 1; \
+	else \
+	  grep "unknown" $(CHECKS)/xcheck/selftest.log | head -3; \
+	  echo "irc_xcheck_tb fails on outputs sampled from time zero, as it should"; \
+	fi
+
+xcheck-early:
+	$(call xcheck_run,irc_xcheck_tb,$(XCHECK_FILES),+arm_at_start,$(CHECKS)/xcheck/early.log)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFTER     := tests/scan/irc_scan_shifter.sv
+SLICE_SCAN_FILES  = $(CELL_MODELS) models/fakeram7_128x64.sv $(SCAN_SHIFTER) tests/scan/irc_slice_scan_tb.sv
+TOP_SCAN_FILES    = $(CELL_MODELS) tests/scan/irc_slice_blackbox.sv $(SCAN_SHIFTER) tests/scan/irc_top_scan_tb.sv
+TOP_CHAIN_CLOCKS := core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,ctl_clk,link_clk
+
+scan-shift: scan-slice scan-top
+
+scan-slice: $(CELL_MODELS) $(SLICE_FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/scan_slice
+	$(PYTHON) scripts/scan_check.py trace $(SLICE_FINAL_NETLIST) --chains 4 --domains core_clk,core_clk,core_clk,core_clk \
+	  --out $(CHECKS)/scan_slice/trace.json --args $(CHECKS)/scan_slice/shift.args
+	$(call scan_run,irc_slice_scan_tb,$(SLICE_SCAN_FILES) $(SLICE_FINAL_NETLIST),$(CHECKS)/scan_slice/shift.args,$(CHECKS)/scan_slice/run.log)
+	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_slice/trace.json $(CHECKS)/scan_slice/run.log
+
+# The top's chains hold its own flops; the slices stand as black boxes.
+scan-top: $(CELL_MODELS) $(TOP_FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/scan_top
+	$(PYTHON) scripts/scan_check.py trace $(TOP_FINAL_NETLIST) --chains 10 --domains $(TOP_CHAIN_CLOCKS) \
+	  --blocks irc_slice --out $(CHECKS)/scan_top/trace.json --args $(CHECKS)/scan_top/shift.args
+	$(call scan_run,irc_top_scan_tb,$(TOP_SCAN_FILES) $(TOP_FINAL_NETLIST),$(CHECKS)/scan_top/shift.args,$(CHECKS)/scan_top/run.log)
+	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_top/trace.json $(CHECKS)/scan_top/run.log
+
+# The shift must fail on a slice netlist with one scan input left open.
+scan-selftest: scan-slice
+	@mkdir -p $(CHECKS)/scan_selftest
+	@awk '/\.SI\(/ && ++count == 1000 { sub(/\.SI\([^)]*\)/, ".SI()") } { print }' $(SLICE_FINAL_NETLIST) \
+	  > $(CHECKS)/scan_selftest/broken.v
+	@if $(MAKE) --no-print-directory scan-broken > $(CHECKS)/scan_selftest/selftest.log 2>&1; then \
+	  echo "the scan shift passed a slice with an open scan input"; exit 1; \
+	else \
+	  grep "FAIL" $(CHECKS)/scan_selftest/selftest.log | head -4; \
+	  echo "the scan shift fails on a slice with an open scan input, as it should"; \
+	fi
+
+scan-broken:
+	$(call scan_run,irc_slice_scan_tb,$(SLICE_SCAN_FILES) $(CHECKS)/scan_selftest/broken.v,$(CHECKS)/scan_slice/shift.args,$(CHECKS)/scan_selftest/run.log)
+	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_slice/trace.json $(CHECKS)/scan_selftest/run.log
+
+# ----------------------------------------------------------------------------
+# Flat timing of the top with its slices
+# ----------------------------------------------------------------------------
+
+FLAT_RUNS := func-SS func-FF scan-SS scan-FF
+
+flat-timing:
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix flat-,$(FLAT_RUNS)); status=$$?; \
+	echo "flat timing: $$(grep -h "^flat timing" $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log) | tr '\n' ' ')"; \
+	exit $$status
+
+flat-%: FORCE
+	$(call flat_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(SLICE_RUN),$(TOP_RUN),$(CHECKS)/flat/$*.log)
+
+# The check must fail once the core clock's setup uncertainty leaves no slack.
+flat-timing-selftest:
+	@mkdir -p $(CHECKS)/flat_selftest
+	@{ echo "source $(CURDIR)/constraints/irc_top.func.sdc"; \
+	   echo "set_clock_uncertainty -setup 600 [get_clocks core_clk]"; } > $(CHECKS)/flat_selftest/tight.sdc
+	@if $(MAKE) --no-print-directory flat-tight > $(CHECKS)/flat_selftest/selftest.log 2>&1; then \
+	  echo "flat_timing.tcl passed 600 ps of setup uncertainty"; exit 1; \
+	else \
+	  grep "^flat" $(CHECKS)/flat_selftest/selftest.log | head -3; \
+	  echo "flat_timing.tcl fails with 600 ps of setup uncertainty, as it should"; \
+	fi
+
+flat-tight:
+	$(call flat_timing,func,SS,$(SLICE_RUN),$(TOP_RUN),$(CHECKS)/flat_selftest/tight.log,$(CHECKS)/flat_selftest/tight.sdc)

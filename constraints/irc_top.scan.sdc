@@ -43,41 +43,43 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 
 # ----------------------------------------------------------------------------
-# Ports on core_clk: egress, scan chains and core reset
+# Ports on core_clk: egress, scan chains 0 to 7 and core reset
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival core_clk]
-set core_in      [get_ports {egr_ready scan_in[*] core_rst_n}]
-set core_out     [get_ports {egr_valid egr_last egr_data[*] egr_tag[*] scan_out[*]}]
+set core_in      [get_ports {egr_ready core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+                             scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_out     [get_ports {egr_valid egr_last egr_data[*] egr_tag[*] scan_out[0] scan_out[1] scan_out[2]
+                             scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay  {*}$core_outside -max 3000 $core_in
 set_input_delay  {*}$core_outside -min 0    $core_in
 set_output_delay {*}$core_outside -max 3000 $core_out
 set_output_delay {*}$core_outside -min 0    $core_out
 
 # ----------------------------------------------------------------------------
-# Ports on link_clk: ingress and link reset
+# Ports on link_clk: ingress, scan chain 9 and link reset
 # ----------------------------------------------------------------------------
 
 set link_outside [at_mean_arrival link_clk]
-set link_in      [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast link_rst_n}]
-set link_out     [get_ports s_axis_tready]
+set link_in      [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast link_rst_n scan_in[9]}]
+set link_out     [get_ports {s_axis_tready scan_out[9]}]
 set_input_delay  {*}$link_outside -max 3000 $link_in
 set_input_delay  {*}$link_outside -min 0    $link_in
 set_output_delay {*}$link_outside -max 3000 $link_out
 set_output_delay {*}$link_outside -min 0    $link_out
 
 # ----------------------------------------------------------------------------
-# Ports on ctl_clk: AXI4-Lite and control reset
+# Ports on ctl_clk: AXI4-Lite, scan chain 8 and control reset
 # ----------------------------------------------------------------------------
 
 set ctl_outside  [at_mean_arrival ctl_clk]
 set control_in   [get_ports {s_axil_awaddr[*] s_axil_araddr[*] s_axil_awvalid s_axil_wvalid
                              s_axil_bready s_axil_arvalid s_axil_rready s_axil_wdata[*] s_axil_wstrb[*]
-                             ctl_rst_n}]
+                             ctl_rst_n scan_in[8]}]
 set control_out  [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid
-                             s_axil_bresp[*] s_axil_rresp[*] s_axil_rdata[*]}]
+                             s_axil_bresp[*] s_axil_rresp[*] s_axil_rdata[*] scan_out[8]}]
 set_input_delay  {*}$ctl_outside -max 3000 $control_in
 set_input_delay  {*}$ctl_outside -min 0    $control_in
 set_output_delay {*}$ctl_outside -max 3000 $control_out

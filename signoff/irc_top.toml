@@ -10,6 +10,10 @@ patience = 3
 # every second core_clk rising edge
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# The slice's views: the routed slice's, or its placed abstract for an early run
+[vars]
+slice_views = "build/irc_slice/abstract"
+
 [files]
 synth = "build/irc_top/synth/irc_top.v"
 def   = "build/irc_top/final/irc_top.def"
@@ -37,9 +41,9 @@ model = ["models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "irc_slice"
-lef  = "build/irc_slice/abstract/irc_slice.lef"
+lef  = "$slice_views/irc_slice.lef"
 gds  = "build/irc_slice/final/irc_slice.gds"
-lib  = { slow = "build/irc_slice/abstract/irc_slice_slow.lib", fast = "build/irc_slice/abstract/irc_slice_fast.lib", typical = "build/irc_slice/abstract/irc_slice_typical.lib" }
+lib  = { slow = "$slice_views/irc_slice_slow.lib", fast = "$slice_views/irc_slice_fast.lib", typical = "$slice_views/irc_slice_typical.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -51,8 +55,30 @@ from   = ["core_rst_n", "ctl_rst_n", "link_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is asserted asynchronously and released through its own synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress_fifo.write_gray", "u_ingress_fifo.read_gray"]
+reason = "Gray-coded ingress FIFO pointers, each bit through an irc_sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress_fifo.entries"]
+reason = "FIFO words, read only at slots that the synchronized write pointer has passed"
+
 # ----------------------------------------------------------------------------
 # Scan
+# ----------------------------------------------------------------------------
+
+# In functional mode the scan pins are static; each carries at least half
+# the period of its chain's domain (core_clk for chains 0 to 7).
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.581]
+output_ns = [0.0, 0.581]
+
+# ----------------------------------------------------------------------------
+# Inserted scan
 # ----------------------------------------------------------------------------
 
 [[inserted]]
