@@ -24,6 +24,7 @@ UTILIZATION_TOLERANCE = 0.01
 CHANNEL_LIMIT         = 12.0
 ROUTING_LAYERS        = {"irc_slice": ("M2", "M6"), "irc_top": ("M2", "M7")}
 SCAN_CHAINS           = {"irc_slice": 4, "irc_top": 10}
+M4_PITCH              = 0.048
 
 # Top pins by prefix and side; the slice has every port on its spine edge.
 TOP_SIDES = [
@@ -254,11 +255,12 @@ def check_macros(report, design, masters, core, plan):
             if len(hits) != 1:
                 continue
             box = placed_box(macros[hits[0]], masters)
-            flush = abs(box[0] - core[0]) < 0.01 or abs(box[2] - core[2]) < 0.01
+            flush = abs(box[0] - core[0]) < M4_PITCH or abs(box[2] - core[2]) < M4_PITCH
             report.check(flush, "flush " + entry["role"], "edges %.3f and %.3f against core %.3f..%.3f" % (
                 box[0], box[2], core[0], core[2]))
+        # The banks stand on the M4 track grid, so flush means within one track.
         top = max(placed_box(c, masters)[3] for c in macros.values())
-        report.check(abs(top - core[3]) < 0.01, "flush north", "macro top %.3f, core top %.3f" % (top, core[3]))
+        report.check(abs(top - core[3]) < M4_PITCH, "flush north", "macro top %.3f, core top %.3f" % (top, core[3]))
     else:
         boxes = sorted(placed_box(c, masters) for c in macros.values())
         die = design["die"]
