@@ -64,9 +64,10 @@ scan mode all three pins carry the 100 MHz shift clock.
 ========
 
 Each clock has its own active-low reset pin (core_rst_n, ctl_rst_n,
-link_rst_n). A reset may be asserted asynchronously and must stay asserted
-for at least 40 ns. Its release is synchronized inside the block, so it
-needs no relation to any clock. The resets may be applied alone or
+link_rst_n). A reset may be asserted and released at any time and must
+stay asserted for at least 40 ns, with its clock running. Both edges are
+synchronized inside the block, so a pin needs no relation to any clock,
+and the logic enters reset two edges of its clock after the pin falls. The resets may be applied alone or
 together, in any order. The effect of each reset alone is given in the
 Farmington-IRC Specification, section 13.
 

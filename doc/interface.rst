@@ -355,7 +355,7 @@ site in one cycle
 a drop and a read release of one site in one cycle     Two credits are owed. They are returned in consecutive cycles.
 a counter event in the core_clk cycle in which a       The counter restarts from 0 and the event is counted, so it
 COUNTER_CLEAR write clears the counters                reads 1 (or 2 for drops of both sites).
-a reset of the logic behind a port, asserted while     s_axis_tready and the AXI4-Lite ready outputs fall at once.
-transfers are offered                                  egr_valid falls at the next core_clk edge, and a result cut
-                                                       short at the egress is not resumed.
+a reset of the logic behind a port, asserted while     s_axis_tready and the AXI4-Lite ready outputs fall on the second
+transfers are offered                                  edge of their clock after the pin, egr_valid on the third core_clk
+                                                       edge. A result cut short at the egress is not resumed.
 =====================================================  ===================================================================

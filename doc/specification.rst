@@ -669,11 +669,15 @@ In the scan mode all three pins carry the 100 MHz shift clock.
 --------------------
 
 Each clock has its own active-low reset pin: core_rst_n, ctl_rst_n and
-link_rst_n. A reset is asserted asynchronously and released through a
-synchronizer of two flops with asynchronous clear on its own clock, so
-each domain stays in reset until the second rising edge of its clock after
-the pin is released. Every other flop uses the synchronized reset
-synchronously, because the kit's scan flops have no asynchronous reset.
+link_rst_n. A pin may be asserted and released at any time. It is
+sampled by a synchronizer of two flops on its own clock, so each domain
+enters reset on the second rising edge of its clock after the pin falls
+and stays in reset until the second rising edge after the pin rises.
+Every flop uses the synchronized reset synchronously, because the kit's
+scan flops have no asynchronous reset. The synchronizer has no
+asynchronous clear for the same reason: a clear would carry the pin's
+assertion straight into the synchronous reset inputs, at any time in the
+clock cycle.
 Each slice gets its reset rst, active high, from the second of two
 registers behind the core reset synchronizer, and registers it once more
 on entry. The core and link reset pins also have a synchronizer each on
@@ -682,9 +686,10 @@ reset while either pin is asserted.
 
 No port accepts a transfer while the logic behind it is in reset.
 s_axis_tready is low while the write side of the ingress FIFO is in
-reset, that is while link_rst_n or core_rst_n is asserted and until both
-have been synchronized out of reset. egr_valid is low while the core
-domain is in reset. s_axil_awready, s_axil_wready and s_axil_arready are
+reset, that is from the second link_clk edge after link_rst_n or
+core_rst_n falls until both have been synchronized out of reset. A beat
+accepted in those two edges is cleared with the FIFO. egr_valid is low
+from the third core_clk edge after core_rst_n falls. s_axil_awready, s_axil_wready and s_axil_arready are
 low, and no response is valid, while the register file is in reset.
 
 13.2 Each reset alone
@@ -725,10 +730,10 @@ and a slot is not read before a record has been written to it.
 -------------------
 
 Every reset pin must be held asserted for at least 40 ns, which is 15.6
-link_clk, 34.4 core_clk and 17.2 ctl_clk cycles. Because every
-synchronizer is cleared at once by its pin, each part of the design is
-cleared within the number of edges of its own clock given in the
-following table, counted from the assertion of the pin.
+link_clk, 34.4 core_clk and 17.2 ctl_clk cycles. Every synchronizer
+takes the pin on its second edge, and each part of the design is cleared
+within the number of edges of its own clock given in the following
+table, counted from that edge.
 
 ==================================================  ================  ========
 Part                                                Edges             Time

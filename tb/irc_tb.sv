@@ -285,10 +285,17 @@ module irc_tb;
   endfunction
 
   // tready low in reset
+  int link_reset_edges = 0;
+
   always @(posedge link_clk) begin
-    if (checks_armed && (!link_rst_n || !core_rst_n) && s_axis_tready !== 1'b0) begin
-      fail($sformatf("s_axis_tready is %b while link_rst_n=%b core_rst_n=%b",
-                     s_axis_tready, link_rst_n, core_rst_n));
+    if (!link_rst_n || !core_rst_n) begin
+      if (checks_armed && link_reset_edges >= RESET_GRACE_EDGES && s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b while link_rst_n=%b core_rst_n=%b",
+                       s_axis_tready, link_rst_n, core_rst_n));
+      end
+      link_reset_edges++;
+    end else begin
+      link_reset_edges = 0;
     end
   end
 

@@ -23,7 +23,7 @@ package irc_tb_pkg;
   localparam int  AGE_LIMIT          = 3520;
   localparam int  CONFIG_MARGIN      = 8;
   localparam int  RESULT_DEADLINE    = 1000;
-  localparam int  RESET_GRACE_EDGES  = 1;
+  localparam int  RESET_GRACE_EDGES  = 3;
 
   // --------------------------------------------------------------------------
   // Slot position and case tables

@@ -1,5 +1,5 @@
 // ============================================================================
-// irc_reset_sync.sv  --  reset synchronizer, asynchronous assert
+// irc_reset_sync.sv  --  reset synchronizer for one clock domain
 // ============================================================================
 module irc_reset_sync (
   input  logic clk,
@@ -11,15 +11,12 @@ module irc_reset_sync (
   logic stage1;
   logic stage2;
 
-  // asynchronous clear, synchronous release
-  always_ff @(posedge clk or negedge rst_n_pin) begin
-    if (!rst_n_pin) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The pin is sampled on both edges of the reset, not cleared into the
+  // flops, because the logic behind uses the reset synchronously and an
+  // asynchronous clear would reach its data inputs at any time.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_pin;
+    stage2 <= stage1;
   end
 
   // test_mode hands the pin straight to the scan flops
