@@ -16,6 +16,7 @@ PYTHON       ?= python3
 LEVELS       := irc_slice irc_top
 level_dir     = $(BUILD)/$(1)
 results       = $(BUILD)/$(1)/results/asap7/$(1)/base
+eco_results   = $(BUILD)/$(1)/results/asap7/$(1)/eco
 
 # The netlist and SDC stand in the results as the flow's own synthesis
 # output; -o keeps the flow from making them again.
@@ -40,7 +41,7 @@ final_scripts_irc_top := $(FLOW_DIR)/scripts/layer_rc.tcl
 place_scripts_irc_top := $(FLOW_DIR)/scripts/egress_region.tcl $(FLOW_DIR)/scripts/egress_registers.tcl
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-floorplan $(level)-place $(level)-def $(level)-picture $(level)-report \
-          $(level)-cts $(level)-grt $(level)-route $(level)-final $(level)-clocks) \
+          $(level)-cts $(level)-grt $(level)-route $(level)-eco $(level)-final $(level)-clocks) \
         irc_slice-views irc_slice-views-placed irc_top-bumps signoff-scripts clocks-selftest flow-ci flow-clean
 
 # -----------------------------------------------------------------------------
@@ -75,6 +76,9 @@ $(BUILD)/%/stamps/route.sha256: FORCE
 $(BUILD)/%/stamps/final.sha256: FORCE
 	$(call stage_stamp,$@,$*,Finishing|Reports,$(FINAL_SCRIPTS) $(final_scripts_$*))
 
+$(BUILD)/%/stamps/eco.sha256: FORCE
+	$(call stage_stamp,$@,$*,ECO,$(FLOW_DIR)/scripts/eco_timing.tcl)
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -87,12 +91,12 @@ $(BUILD)/irc_top/floorplan/floorplan.mk: $(BUILD)/irc_top/synth/irc_top.v $(SLIC
 	$(PYTHON) $(FLOW_DIR)/floorplan.py irc_top --netlist $< --slice-lef $(SLICE_ABSTRACT)/irc_slice.lef --out $(@D)
 
 define level_rules
-$(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan/floorplan.mk $(PROJECT)/constraints/$(1).func.sdc \
+$(call results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/floorplan/floorplan.mk $(PROJECT)/constraints/$(1).flow.sdc \
                                       $(BUILD)/$(1)/stamps/floorplan.sha256
-	rm -rf $(call results,$(1)) $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
+	rm -rf $(call results,$(1)) $(call eco_results,$(1)) $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
 	mkdir -p $(call results,$(1))
 	cp $(BUILD)/$(1)/synth/$(1).v $(call results,$(1))/1_2_yosys.v
-	cp $(PROJECT)/constraints/$(1).func.sdc $(call results,$(1))/1_2_yosys.sdc
+	cp $(PROJECT)/constraints/$(1).flow.sdc $(call results,$(1))/1_2_yosys.sdc
 	$(call orfs,$(1)) floorplan
 
 $(call results,$(1))/3_place.odb: $(call results,$(1))/2_floorplan.odb $(BUILD)/$(1)/stamps/place.sha256
@@ -130,16 +134,45 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.def $(FLOW_DIR)/s
 	$(call orfs,$(1)) do-gds
 	$(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $$@
 
-$(BUILD)/$(1)/final/$(1).def: $(call results,$(1))/6_final.def
+# ECO on the routed database: repair where an end fails, by the sign-off
+# extraction of this very layout where a sign-off run holds one. With nothing
+# to repair, the base stage's results are taken over unchanged.
+$(call eco_results,$(1))/6_final.gds: $(call results,$(1))/6_final.gds $(BUILD)/$(1)/stamps/eco.sha256
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	layout=$$$$($(call def_layout,$(call results,$(1))/6_final.def)); \
+	parasitics=; \
+	for run in $(ECO_SIGNOFF_RUNS); do \
+	  if [ -f $$$$run/parasitics/SS.spef ] && [ -f $$$$run/parasitics/FF.spef ] && [ -f $$$$run/layout/final.def ] && \
+	     [ "$$$$($(call def_layout,$$$$run/layout/final.def))" = "$$$$layout" ]; then \
+	    parasitics=$$$$run/parasitics; break; \
+	  fi; \
+	done; \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=7_eco STAGE=6_final \
+	  ECO_RESULTS_DIR=$$(@D) ECO_PARASITICS=$$$$parasitics
+	test -f $$(@D)/7_eco.rpt
+	cp $(call results,$(1))/6_final.sdc $$(@D)/6_final.sdc
+	if grep -qx changed $$(@D)/7_eco.rpt; then \
+	  cp $(call results,$(1))/6_final.sdc $$(@D)/6_1_fill.sdc && \
+	  $(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds && \
+	  mv $$@ $$@.new && $(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $$@.new && mv $$@.new $$@; \
+	else \
+	  for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do cp $(call results,$(1))/$$$$file $$(@D)/; done && \
+	  cp $(call results,$(1))/6_final.gds $$@; \
+	fi
+
+# The stage's other results are named through its GDS, the rule's own
+# target: make does not look again at the time of a file without a recipe.
+$(BUILD)/$(1)/final/$(1).def: $(call eco_results,$(1))/6_final.gds
+	mkdir -p $$(@D)
+	cp $(call eco_results,$(1))/6_final.def $$@
+
+$(BUILD)/$(1)/final/$(1).gds: $(call eco_results,$(1))/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(BUILD)/$(1)/final/$(1).gds: $(call results,$(1))/6_final.gds
-	mkdir -p $$(@D)
-	cp $$< $$@
-
-$(BUILD)/$(1)/$(1)_final.png: $(call results,$(1))/6_final.def $(FLOW_DIR)/scripts/save_image.tcl
-	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE="$(VIEWER_EXE) -gui" \
+$(BUILD)/$(1)/$(1)_final.png: $(call eco_results,$(1))/6_final.gds $(FLOW_DIR)/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE="$(VIEWER_EXE) -gui" FLOW_VARIANT=eco \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_image.tcl RUN_LOG_NAME_STEM=6_save_image \
 	  STAGE=6_final IMAGE=$$@
 
@@ -160,11 +193,17 @@ $(1)-picture: $(BUILD)/$(1)/$(1)_placed.png
 $(1)-cts: $(call results,$(1))/4_cts.odb
 $(1)-grt: $(call results,$(1))/5_1_grt.odb
 $(1)-route: $(call results,$(1))/5_route.odb
+$(1)-eco: $(call eco_results,$(1))/6_final.gds
 $(1)-final: $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds $(BUILD)/$(1)/$(1)_final.png
 endef
 
 REPORT_STAGE ?= 3_place
 CLOCK_STAGE  ?= 6_final
+
+# Sign-off runs that the ECO searches for an extraction of the routed layout,
+# and the placement and wiring of a DEF, by which it knows that layout
+ECO_SIGNOFF_RUNS ?= $(wildcard $(BUILD)/signoff/*)
+def_layout        = sed -n '/^COMPONENTS/,/^END COMPONENTS/p;/^NETS/,/^END NETS/p' $(1) | md5sum
 
 # Related clocks whose skew counts at the registers that cross between them
 clock_pairs_irc_top := ctl_clk:core_clk
@@ -189,9 +228,9 @@ $(call results,irc_top)/6_final.gds: $(BUILD)/irc_slice/final/irc_slice.gds
 # the routed slice; the placed ones let the top start early.
 SLICE_VIEW_CORNERS := slow fast typical
 
-$(SLICE_ABSTRACT)/irc_slice_%.lib: $(call results,irc_slice)/6_final.odb $(FLOW_DIR)/scripts/write_abstract.tcl
+$(SLICE_ABSTRACT)/irc_slice_%.lib: $(call eco_results,irc_slice)/6_final.gds $(FLOW_DIR)/scripts/write_abstract.tcl
 	mkdir -p $(@D)
-	$(call orfs,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
+	$(call orfs,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl FLOW_VARIANT=eco \
 	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* STAGE=6_final ABSTRACT_DIR=$(@D)
 
 $(SLICE_ABSTRACT)/irc_slice.lef: $(SLICE_ABSTRACT)/irc_slice_slow.lib

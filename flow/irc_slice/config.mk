@@ -12,7 +12,7 @@ PROJECT  := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME         = irc_slice
 export PLATFORM            = asap7
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/irc_slice.v
-export SDC_FILE            = $(PROJECT)/constraints/irc_slice.func.sdc
+export SDC_FILE            = $(PROJECT)/constraints/irc_slice.flow.sdc
 
 # SRAM views from the macro list, which leaves the withdrawn shape out
 include $(WORK_HOME)/../macros.mk
@@ -84,6 +84,19 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # -----------------------------------------------------------------------------
 
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Margins of the repair on the routed database, in ps. It runs only where an
+# end fails, and then brings every end under a margin up to it.
+export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 5
+
+# Inputs that every sign-off mode holds by case analysis, and which need no
+# buffer of their own at the port
+export ECO_STATIC_INPUTS = scan_en test_mode
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -13,7 +13,7 @@ SLICE    := $(WORK_HOME)/../irc_slice/abstract
 export DESIGN_NAME         = irc_top
 export PLATFORM            = asap7
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/irc_top.v
-export SDC_FILE            = $(PROJECT)/constraints/irc_top.func.sdc
+export SDC_FILE            = $(PROJECT)/constraints/irc_top.flow.sdc
 
 # The routed slice's abstract, one timing view a corner, and its GDS
 export ADDITIONAL_LEFS     = $(SLICE)/irc_slice.lef
@@ -119,6 +119,19 @@ export BLOCK_POWER_W         = irc_slice:0.064
 # slice's power at its centre, which reads 4.2% there; the spine's cells read
 # 1.7% (1.4% with rows 21.6 um apart, 3.5% at 43.2 um).
 export BUMP_PITCH            = 32.4
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Margins of the repair on the routed database, in ps. It runs only where an
+# end fails, and then brings every end under a margin up to it.
+export ECO_HOLD_MARGIN  = 5
+export ECO_SETUP_MARGIN = 5
+
+# Inputs that every sign-off mode holds by case analysis, and which need no
+# buffer of their own at the port
+export ECO_STATIC_INPUTS = scan_en test_mode
 
 # -----------------------------------------------------------------------------
 # Reports
