@@ -198,6 +198,17 @@ early-top: $(TOP_SYNTH)/irc_top.v irc_slice-views-placed
 	  -D slice_views=build/irc_slice/abstract_placed
 
 # ----------------------------------------------------------------------------
+# Supply sources of the top
+# ----------------------------------------------------------------------------
+
+# The sign-off configuration includes the committed copy; its [[rebuilt]]
+# entry holds it equal to this one.
+$(BUILD)/irc_top/final/bumps.toml: $(BUILD)/irc_top/final/bumps.csv scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $< --out $@
+
+bump-sources: $(BUILD)/irc_top/final/bumps.toml
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
@@ -240,7 +251,7 @@ SLICE_FINAL_NETLIST := $(call results,irc_slice)/6_final.v
 TOP_FINAL_NETLIST   := $(call results,irc_top)/6_final.v
 
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
-SIGNOFF_BUILD := synth-slice irc_slice-final irc_slice-views synth-top irc_top-final irc_top-bumps
+SIGNOFF_BUILD := synth-slice irc_slice-final irc_slice-views synth-top irc_top-final irc_top-bumps bump-sources
 SIGNOFF_STEPS := signoff-run-slice signoff-run-top signoff-own signoff-scripts check-withdrawn check-floorplan
 OWN_STEPS     := check-targets xcheck scan-slice scan-top flat-timing
 
@@ -298,10 +309,14 @@ check-targets:
 # The check must fail on a slice whose drop is over its share.
 check-targets-selftest:
 	@mkdir -p $(CHECKS)/selftest
-	@echo '{"figures": {"ir_drop_pct": 1.4}}' > $(CHECKS)/selftest/slice_report.json
-	@echo '{"figures": {"ir_drop_pct": 1.5}}' > $(CHECKS)/selftest/top_report.json
-	@if $(PYTHON) scripts/check_targets.py $(TARGET_INPUTS) --slice-report $(CHECKS)/selftest/slice_report.json \
-	    --top-report $(CHECKS)/selftest/top_report.json > $(CHECKS)/selftest/targets.log 2>&1; then \
+	@for level in irc_slice:1.4 irc_top:1.5; do \
+	  name=$${level%:*}; \
+	  digest=$$(sha256sum $(BUILD)/$$name/final/$$name.def | cut -d ' ' -f 1); \
+	  echo "{\"figures\": {\"ir_drop_pct\": $${level#*:}}, \"inputs\": {\"$$name.def\": \"$$digest\"}}" \
+	    > $(CHECKS)/selftest/$$name.json; \
+	done
+	@if $(PYTHON) scripts/check_targets.py $(TARGET_INPUTS) --slice-report $(CHECKS)/selftest/irc_slice.json \
+	    --top-report $(CHECKS)/selftest/irc_top.json > $(CHECKS)/selftest/targets.log 2>&1; then \
 	  echo "check_targets.py passed a slice drop of 1.4%"; exit 1; \
 	else \
 	  grep "FAIL" $(CHECKS)/selftest/targets.log; \

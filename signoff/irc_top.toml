@@ -2,7 +2,7 @@
 # irc_top.toml  --  sign-off configuration of the top
 # ============================================================================
 
-include  = "signoff/irc_top.limits.toml"
+include  = ["signoff/irc_top.limits.toml", "signoff/irc_top.bumps.toml"]
 design   = "designs/irc_top.json"
 patience = 3
 
@@ -30,6 +30,11 @@ sdc  = ["constraints/irc_top.func.sdc"]
 [[mode]]
 name = "scan"
 sdc  = ["constraints/irc_top.scan.sdc"]
+
+# The committed bump sources are the ones that the layout's bump sites give.
+[[rebuilt]]
+committed = "signoff/irc_top.bumps.toml"
+built     = "build/irc_top/final/bumps.toml"
 
 # ----------------------------------------------------------------------------
 # Macros

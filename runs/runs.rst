@@ -1,0 +1,22 @@
+========
+Run table
+========
+
+Each row is a run that decided something; its record is the file named in
+the first column. Slacks are at SS for setup and the worst corner for hold,
+in ps. Area is the placed standard-cell area of the level, in um2.
+
+=================================  ==========  =============  =========  ======  =======  ========  ===  ======
+Record                             Level       Stage reached  WNS        TNS     Hold     Overflow  DRC  Area
+=================================  ==========  =============  =========  ======  =======  ========  ===  ======
+r01_first_synthesis.rst            irc_slice   synthesis      -443 (1)   n/a     n/a      n/a       n/a  7,910
+r02_slice_floorplan.rst            irc_slice   placement      +2.3       0       +4.5     0.0998    n/a  n/a
+r02_slice_floorplan.rst            irc_top     placement      +44.2      0       +11.8    0.0989    n/a  n/a
+r03_route_both_levels.rst          irc_slice   GDS            +20.5      0       +7.3     0         0    n/a
+r03_route_both_levels.rst          irc_top     GDS            +10.2      0       -0.9     1 track   0    n/a
+r04_first_signoff.rst              irc_slice   sign-off       +30.2      0       -0.29    0         0    7,681
+r04_first_signoff.rst              irc_top     sign-off       TOP_WNS    n/a     TOP_HOLD 1 track   TOP_DRC  TOP_AREA
+=================================  ==========  =============  =========  ======  =======  ========  ===  ======
+
+(1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;
+the synthesis estimate with its repair met the clock.
