@@ -278,9 +278,11 @@ clocks-selftest: $(call results,irc_slice)/3_place.odb
 # CI: the slice through global placement
 # -----------------------------------------------------------------------------
 
+# The placed slice is held to the functional constraints of sign-off, not
+# to the flow's own, which leave scan_en and test_mode free for repair.
 flow-ci: $(call results,irc_slice)/3_place.def
 	$(call orfs,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_placed.tcl \
-	  RUN_LOG_NAME_STEM=3_check_placed STAGE=3_place
+	  RUN_LOG_NAME_STEM=3_check_placed STAGE=3_place SDC_FILE=$(PROJECT)/constraints/irc_slice.func.sdc
 	$(PYTHON) $(PROJECT)/scripts/check_floorplan.py irc_slice --def $< \
 	  --floorplan $(BUILD)/irc_slice/floorplan/floorplan.json --config $(FLOW_DIR)/irc_slice/config.mk \
 	  --netlist $(BUILD)/irc_slice/synth/irc_slice.v
