@@ -134,4 +134,41 @@ define bench_run
 	  || { tail -20 $(6); echo "FAIL $(1) $(4)"; exit 1; }
 endef
 
+# ----------------------------------------------------------------------------
+# Project checks: four-state reset run, scan shift and flat timing
+# ----------------------------------------------------------------------------
+
+CHECK_TIMEOUT ?= 600
+
+# The bench prints XCHECK PASS only when no control output was unknown.
+#
+# $(call xcheck_run,TOP,FILES,PLUSARGS,LOG)
+define xcheck_run
+	mkdir -p $(dir $(4))
+	timeout $(CHECK_TIMEOUT) $(SIM) sim $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1 \
+	  && grep -q "^XCHECK PASS" $(4) \
+	  && grep -h "^xcheck" $(4) \
+	  || { grep -h "ERROR\|error\|^xcheck" $(4) | head -20; echo "FAIL $(1)"; exit 1; }
+endef
+
+# A netlist shifts from X with the kit's cell models and no timing; the
+# arguments file gives the cycle count.
+#
+# $(call scan_run,TOP,FILES,ARGUMENTS FILE,LOG)
+define scan_run
+	mkdir -p $(dir $(4))
+	timeout $(CHECK_TIMEOUT) $(SIM) sim $(2) --top $(1) --seed 1 -nospecify -f $(3) > $(4) 2>&1 \
+	  || { tail -20 $(4); echo "FAIL $(1)"; exit 1; }
+endef
+
+# $(call flat_timing,MODE,CORNER,SLICE RUN,TOP RUN,LOG,SDC)
+define flat_timing
+	mkdir -p $(dir $(5))
+	FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SLICE_DIR=$(3) FLAT_TOP_DIR=$(4) \
+	  $(if $(6),FLAT_SDC=$(6)) timeout $(CHECK_TIMEOUT) $(PNR_EXE) -no_splash -exit -threads 1 \
+	  $(TOOLS_DIR)/../scripts/flat_timing.tcl > $(5) 2>&1 \
+	  && grep -h "^flat" $(5) \
+	  || { grep -h "^flat\|FAIL\|ERROR\|Error" $(5) | head -20; exit 1; }
+endef
+
 endif
