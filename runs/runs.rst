@@ -1,6 +1,6 @@
-========
+=========
 Run table
-========
+=========
 
 Each row is a run that decided something; its record is the file named in
 the first column. Slacks are at SS for setup and the worst corner for hold,
@@ -15,7 +15,9 @@ r02_slice_floorplan.rst            irc_top     placement      +44.2      0      
 r03_route_both_levels.rst          irc_slice   GDS            +20.5      0       +7.3     0         0    n/a
 r03_route_both_levels.rst          irc_top     GDS            +10.2      0       -0.9     1 track   0    n/a
 r04_first_signoff.rst              irc_slice   sign-off       +30.2      0       -0.29    0         0    7,681
-r04_first_signoff.rst              irc_top     sign-off       TOP_WNS    n/a     TOP_HOLD 1 track   TOP_DRC  TOP_AREA
+r04_first_signoff.rst              irc_top     sign-off       +23.1      0       -202     1 track   0    6,594
+r05_final_signoff.rst              irc_slice   sign-off       +54.3      0       +6.1     0         0    7,683
+r05_final_signoff.rst              irc_top     sign-off       +8.5       0       +16.1    1 track   n/a  6,604
 =================================  ==========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;

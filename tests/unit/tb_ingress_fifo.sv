@@ -42,6 +42,7 @@ module tb_ingress_fifo;
   int           next_seq = 0;
   int           last_read = -1;
   int           reset_mark = -1;
+  int           reset_edges = 0;
   int           reads = 0;
   int           errors = 0;
   int           pop_percent = 70;
@@ -104,11 +105,15 @@ module tb_ingress_fifo;
     if (s_axis_tvalid && s_axis_tready) begin
       next_seq = next_seq + 1;
     end
+    // the write side enters reset on the second link edge after a pin falls
     if (!link_rst_n || !core_rst_n) begin
-      if (s_axis_tready) begin
+      if (s_axis_tready && reset_edges >= 3) begin
         $error("tready high while a reset pin is asserted");
         errors++;
       end
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
     end
     // after a reset the beat is offered from the first cycle
     // a record once begun is finished at the end of the run
@@ -187,13 +192,16 @@ module tb_ingress_fifo;
         #($urandom_range(150, 40));
         @(posedge link_clk iff (s_axis_tvalid && s_axis_tready));
         #(offset * OFFSET_STEP + 0.013);
-        reset_mark = next_seq - 1;
         if (kind != 1) begin
           link_rst_n = 1'b0;
         end
         if (kind != 0) begin
           core_rst_n = 1'b0;
         end
+
+        // beats accepted until tready falls may be flushed
+        @(posedge link_clk iff !s_axis_tready);
+        reset_mark = next_seq - 1;
         #(RESET_NS);
         link_rst_n = 1'b1;
         core_rst_n = 1'b1;
