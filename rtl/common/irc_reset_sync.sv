@@ -19,7 +19,23 @@ module irc_reset_sync (
     stage2 <= stage1;
   end
 
-  // test_mode hands the pin straight to the scan flops
-  assign rst_n = test_mode ? rst_n_pin : stage2;
+  // test_mode hands the pin straight to the scan flops. The bypass is built
+  // from two kit cells that synthesis keeps as they are: with test_mode held
+  // at 0, the pin then meets the output in one gate whose other input is
+  // test_mode itself, and merges into no logic that takes other signals.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_reset_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_bypass_mux (
+    .A1 (test_mode),
+    .A2 (rst_n_pin),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n)
+  );
 
 endmodule
