@@ -64,6 +64,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# So do the reset synchronizers' bypass cells, which keep the pin out of
+# every gate but the one that test_mode selects.
+set bypass_cells [get_cells -hierarchical *u_reset_bypass_*]
+if {[llength $bypass_cells]} {
+  set_dont_touch $bypass_cells
+}
+
 # ----------------------------------------------------------------------------
 # Synthesis and results
 # ----------------------------------------------------------------------------
