@@ -251,8 +251,8 @@ SIGNOFF_RUNS ?= $(BUILD)/signoff
 SLICE_RUN    ?= $(SIGNOFF_RUNS)/irc_slice
 TOP_RUN      ?= $(SIGNOFF_RUNS)/irc_top
 
-SLICE_FINAL_NETLIST := $(call results,irc_slice)/6_final.v
-TOP_FINAL_NETLIST   := $(call results,irc_top)/6_final.v
+SLICE_FINAL_NETLIST := $(call eco_results,irc_slice)/6_final.v
+TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
 SIGNOFF_BUILD := synth-slice irc_slice-final irc_slice-views synth-top irc_top-final irc_top-bumps bump-sources
@@ -371,7 +371,7 @@ xcheck-early:
 
 SCAN_SHIFTER     := tests/scan/irc_scan_shifter.sv
 SLICE_SCAN_FILES  = $(CELL_MODELS) models/fakeram7_128x64.sv $(SCAN_SHIFTER) tests/scan/irc_slice_scan_tb.sv
-TOP_SCAN_FILES    = $(CELL_MODELS) tests/scan/irc_slice_blackbox.sv $(SCAN_SHIFTER) tests/scan/irc_top_scan_tb.sv
+TOP_SCAN_FILES    = $(CELL_MODELS) models/fakeram7_128x64.sv $(SLICE_FINAL_NETLIST) $(SCAN_SHIFTER) tests/scan/irc_top_scan_tb.sv
 TOP_CHAIN_CLOCKS := core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,core_clk,ctl_clk,link_clk
 
 scan-shift: scan-slice scan-top
@@ -383,11 +383,12 @@ scan-slice: $(CELL_MODELS) $(SLICE_FINAL_NETLIST)
 	$(call scan_run,irc_slice_scan_tb,$(SLICE_SCAN_FILES) $(SLICE_FINAL_NETLIST),$(CHECKS)/scan_slice/shift.args,$(CHECKS)/scan_slice/run.log)
 	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_slice/trace.json $(CHECKS)/scan_slice/run.log
 
-# The top's chains hold its own flops; the slices stand as black boxes.
-scan-top: $(CELL_MODELS) $(TOP_FINAL_NETLIST)
+# The top's core_clk chains run on through the slices' own chains, so the
+# shift runs on both final netlists and the trace follows the slice's.
+scan-top: scan-slice $(CELL_MODELS) $(TOP_FINAL_NETLIST)
 	@mkdir -p $(CHECKS)/scan_top
 	$(PYTHON) scripts/scan_check.py trace $(TOP_FINAL_NETLIST) --chains 10 --domains $(TOP_CHAIN_CLOCKS) \
-	  --blocks irc_slice --out $(CHECKS)/scan_top/trace.json --args $(CHECKS)/scan_top/shift.args
+	  --blocks irc_slice=$(CHECKS)/scan_slice/trace.json --out $(CHECKS)/scan_top/trace.json --args $(CHECKS)/scan_top/shift.args
 	$(call scan_run,irc_top_scan_tb,$(TOP_SCAN_FILES) $(TOP_FINAL_NETLIST),$(CHECKS)/scan_top/shift.args,$(CHECKS)/scan_top/run.log)
 	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_top/trace.json $(CHECKS)/scan_top/run.log
 

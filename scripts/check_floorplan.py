@@ -24,6 +24,7 @@ UTILIZATION_TOLERANCE = 0.01
 CHANNEL_LIMIT         = 12.0
 ROUTING_LAYERS        = {"irc_slice": ("M2", "M6"), "irc_top": ("M2", "M7")}
 SCAN_CHAINS           = {"irc_slice": 4, "irc_top": 10}
+PARTITION_CHAINS      = {"irc_slice": 4}
 M4_PITCH              = 0.048
 
 # Top pins by prefix and side; the slice has every port on its spine edge.
@@ -328,25 +329,44 @@ def check_scan(report, design, level):
             frontier = following
         return seen
 
+    # A partition's chain k is entered at its scan_in[k] and left at its
+    # scan_out[k].
+    partitions = {name for name, c in components.items() if c["master"] in PARTITION_CHAINS}
+    joined = {}
     chained = 0
     for chain in range(SCAN_CHAINS[level]):
         net = by_pin.get(("PIN", "scan_in[%d]" % chain))
-        length, ended = 0, False
+        length, ended, through = 0, False, []
         while net and length <= len(scan):
             nets = reachable(net)
             if any(("PIN", "scan_out[%d]" % chain) in design["nets"].get(n, []) for n in nets) and length:
                 ended = True
                 break
-            successors = [inst for n in nets for inst, pin in design["nets"].get(n, [])
-                          if pin == "SI" and inst in scan]
+            successors = [(inst, pin) for n in nets for inst, pin in design["nets"].get(n, [])
+                          if (pin == "SI" and inst in scan) or (inst in partitions and pin.startswith("scan_in["))]
             if len(successors) != 1:
                 break
+            inst, pin = successors[0]
+            if inst in partitions:
+                index = pin[len("scan_in["):-1]
+                if (inst, index) in joined:
+                    break
+                joined[(inst, index)] = chain
+                through.append("%s/%s" % (inst, pin))
+                net = by_pin.get((inst, "scan_out[%s]" % index))
+                continue
             length += 1
-            net = by_pin.get((successors[0], "QN"))
+            net = by_pin.get((inst, "QN"))
         chained += length
-        report.check(ended, "scan chain %d" % chain, "%d flops, %s" % (
-            length, "reaches scan_out" if ended else "broken"))
+        report.check(ended, "scan chain %d" % chain, "%d flops%s, %s" % (
+            length, " and %d partition chains" % len(through) if through else "",
+            "reaches scan_out" if ended else "broken"))
     report.check(chained == len(scan), "scan coverage", "%d of %d scan flops on chains" % (chained, len(scan)))
+    for inst in sorted(partitions):
+        count = PARTITION_CHAINS[components[inst]["master"]]
+        missing = [index for index in range(count) if (inst, str(index)) not in joined]
+        report.check(not missing, "partition chains %s" % inst, "%d of %d on the top's chains" % (
+            count - len(missing), count))
 
 
 def main():

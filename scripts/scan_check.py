@@ -4,8 +4,12 @@
 # =============================================================================
 """Trace the scan chains of a netlist and judge a shift simulation of them.
 
-    scan_check.py trace NETLIST --chains N [--domains CLOCK,...] [--blocks MODULE,...]
+    scan_check.py trace NETLIST --chains N [--domains CLOCK,...] [--blocks MODULE=TRACE.json,...]
                   --out TRACE.json --args SHIFT.args
+
+A block given with the trace of its own netlist is followed through: a chain
+that enters its scan_in[k] goes on from its scan_out[k], with the block's
+chain k counted in.
     scan_check.py judge TRACE.json LOG
 """
 
@@ -22,7 +26,7 @@ SCAN_FLOP    = re.compile(r"SDFH")
 FLOP         = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
 PASS_CELL    = re.compile(r"^(BUF|HB\d|INV)")
 GATE_CELL    = re.compile(r"^ICG")
-OUTPUTS      = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+OUTPUTS      = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "scan_out"}
 EXTRA_CYCLES = 256
 
 
@@ -41,13 +45,14 @@ def read_netlist(path):
             continue
         pins = dict(PIN.findall(body))
         cells[name] = (cell, pins)
-        for pin, net in pins.items():
-            if not net:
-                continue
-            if pin in OUTPUTS:
-                drivers[net] = (name, pin)
-            else:
-                loads.setdefault(net, []).append((name, pin))
+        for pin, connection in pins.items():
+            for net in bus_bits(connection) if connection.startswith("{") else [connection]:
+                if not net:
+                    continue
+                if pin in OUTPUTS:
+                    drivers[net] = (name, pin)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
     if not cells:
         raise ValueError("no cell instances in %s" % path)
     return match.group(1), cells, loads, drivers
@@ -84,45 +89,72 @@ def clock_root(net, cells, drivers):
     return net
 
 
-def trace(netlist, chain_count, block_names):
+def bus_bits(text):
+    """Nets of a port connection, bit 0 first."""
+    return list(reversed(re.findall(r"\\\S+|[^{},\s]+", text)))
+
+
+def trace(netlist, chain_count, block_traces):
     module, cells, loads, drivers = read_netlist(netlist)
     flops = {name for name, (cell, _) in cells.items() if FLOP.match(cell)}
     scan_flops = {name for name in flops if SCAN_FLOP.search(cells[name][0])}
+
+    # Block scan pins: the net into each scan_in bit, the net out of each scan_out bit
+    block_inputs, block_outputs = {}, {}
+    for name, (cell, pins) in cells.items():
+        if cell in block_traces:
+            for index, net in enumerate(bus_bits(pins.get("scan_in", ""))):
+                block_inputs[(net, name)] = index
+            for index, net in enumerate(bus_bits(pins.get("scan_out", ""))):
+                block_outputs[(name, index)] = net
+
     chains = []
+    joined = {}
     for chain in range(chain_count):
-        net, inversions, order, end = "scan_in[%d]" % chain, 0, [], None
+        net, inversions, order, segments, clocks, end = "scan_in[%d]" % chain, 0, [], [], set(), None
+        length = 0
         while len(order) <= len(scan_flops):
             reached = fanout(net, cells, loads)
             port = "scan_out[%d]" % chain
             if port in reached:
                 end = inversions ^ reached[port]
                 break
-            successors = [(name, reached[n]) for n in reached for name, pin in loads.get(n, [])
+            successors = [(name, reached[n], None) for n in reached for name, pin in loads.get(n, [])
                           if pin == "SI" and name in scan_flops]
+            successors += [(name, reached[n], block_inputs[(n, name)]) for n in reached
+                           for name, pin in loads.get(n, []) if pin == "scan_in" and (n, name) in block_inputs]
             if len(successors) != 1:
                 break
-            name, parity = successors[0]
+            name, parity, index = successors[0]
+            if index is not None:
+                inner = block_traces[cells[name][0]]["chains"][index]
+                if not inner["complete"] or (name, index) in joined or (name, index) not in block_outputs:
+                    break
+                joined[(name, index)] = chain
+                segments.append({"block": name, "chain": index, "flops": inner["flops"]})
+                length += inner["flops"]
+                clocks.update(inner["clocks"])
+                inversions ^= parity ^ int(inner["inverted"])
+                net = block_outputs[(name, index)]
+                continue
             order.append(name)
+            length += 1
             inversions ^= parity ^ 1
             net = cells[name][1].get("QN") or cells[name][1].get("Q")
             if cells[name][1].get("Q") and not cells[name][1].get("QN"):
                 inversions ^= 1
-        clocks = sorted({clock_root(cells[name][1].get("CLK"), cells, drivers) for name in order})
-        chains.append({"chain": chain, "flops": len(order), "complete": end is not None,
-                       "inverted": bool(end) if end is not None else None, "clocks": clocks})
+        clocks.update(clock_root(cells[name][1].get("CLK"), cells, drivers) for name in order)
+        chains.append({"chain": chain, "flops": length, "own_flops": len(order), "blocks": segments,
+                       "complete": end is not None, "inverted": bool(end) if end is not None else None,
+                       "clocks": sorted(clocks)})
     unscanned = sorted((name, cells[name][0]) for name in flops - scan_flops)
     blocks = []
-    for name, (cell, pins) in cells.items():
-        if cell in block_names:
-            inputs = re.findall(r"[^{},\s]+", pins.get("scan_in", ""))
-            outputs = re.findall(r"[^{},\s]+", pins.get("scan_out", ""))
-            driven = [net for net in inputs if net in drivers and not cells[drivers[net][0]][0].startswith("TIE")]
-            read = [net for net in outputs for reached in fanout(net, cells, loads)
-                    if any(load != name and not PASS_CELL.match(cells[load][0]) for load, _ in loads.get(reached, []))]
-            blocks.append((name, bool(driven or read)))
-    blocks.sort()
+    for name, (cell, _) in sorted(cells.items()):
+        if cell in block_traces:
+            count = len(block_traces[cell]["chains"])
+            blocks.append((name, [joined.get((name, index)) for index in range(count)]))
     return {"module": module, "netlist": netlist, "flops": len(flops), "scan_flops": len(scan_flops),
-            "chained": sum(c["flops"] for c in chains), "chains": chains, "unscanned": unscanned,
+            "chained": sum(c["own_flops"] for c in chains), "chains": chains, "unscanned": unscanned,
             "blocks": blocks}
 
 
@@ -210,7 +242,13 @@ def main():
         return 1 if failures else 0
 
     try:
-        traced = trace(args.netlist, args.chains, args.blocks.split(",") if args.blocks else [])
+        block_traces = {}
+        for entry in args.blocks.split(",") if args.blocks else []:
+            if "=" not in entry:
+                raise ValueError("block %s has no trace of its own netlist" % entry)
+            module, path = entry.split("=", 1)
+            block_traces[module] = json.load(open(path))
+        traced = trace(args.netlist, args.chains, block_traces)
     except (OSError, ValueError) as error:
         print("FAIL %s" % error)
         return 1
@@ -221,9 +259,11 @@ def main():
     for chain in traced["chains"]:
         domain = expected[chain["chain"]] if chain["chain"] < len(expected) else None
         ok = chain["complete"] and chain["flops"] > 0 and (domain is None or chain["clocks"] == [domain])
-        print("chain %-3d %6d flops  %-9s clock %-20s %s" % (
+        through = " through %s" % ", ".join("%s chain %d" % (b["block"], b["chain"]) for b in chain["blocks"]) \
+            if chain["blocks"] else ""
+        print("chain %-3d %6d flops  %-9s clock %-20s %s%s" % (
             chain["chain"], chain["flops"], "complete" if chain["complete"] else "broken",
-            ",".join(chain["clocks"]), "ok" if ok else "FAIL (expected clock %s)" % domain))
+            ",".join(chain["clocks"]), "ok" if ok else "FAIL (expected clock %s)" % domain, through))
         failures += 0 if ok else 1
     if traced["chained"] != traced["scan_flops"]:
         print("FAIL %d of %d scan flops on chains" % (traced["chained"], traced["scan_flops"]))
@@ -236,9 +276,11 @@ def main():
         print("%s unscanned flop %s (%s)" % ("note:" if ok else "FAIL", name, cell))
         failures += 0 if ok else 1
 
-    for name, connected in traced["blocks"]:
-        print("note: block %s has %s" % (name, "its scan ports on the top's chains" if connected
-                                         else "no scan_in or scan_out connection; its chains are not in the top's"))
+    for name, chains in traced["blocks"]:
+        ok = None not in chains
+        print("%s block %s: its chains on chains %s" % ("ok" if ok else "FAIL", name,
+                                                       ", ".join("-" if c is None else str(c) for c in chains)))
+        failures += 0 if ok else 1
 
     json.dump(traced, open(args.out, "w"), indent=1)
     longest = max(chain["flops"] for chain in traced["chains"])

@@ -111,8 +111,56 @@ proc scan_shares { domains chain_count } {
   return $shares
 }
 
-# Connect one chain from scan_in to scan_out through the flops in order.
-proc scan_connect { block chain flops } {
+# Hardened blocks with scan ports of their own, by clock domain
+proc scan_partitions { block } {
+  set partitions [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "BLOCK" || [$master findMTerm "scan_in\[0\]"] == "NULL" } {
+      continue
+    }
+    dict lappend partitions [scan_clock_root [[$inst findITerm core_clk] getNet]] $inst
+  }
+  return $partitions
+}
+
+proc scan_partition_chains { inst } {
+  set count 0
+  while { [$inst findITerm "scan_in\[$count\]"] != "NULL" } {
+    incr count
+  }
+  return $count
+}
+
+# Take an input pin off its net, and the net's tie cells with it once
+# nothing else reads the net.
+proc scan_release { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return
+  }
+  $iterm disconnect
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set ties {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      return
+    }
+    if { [string match TIE* [[[$load getInst] getMaster] getName]] } {
+      lappend ties [$load getInst]
+    }
+  }
+  foreach tie $ties {
+    odb::dbInst_destroy $tie
+  }
+  odb::dbNet_destroy $net
+}
+
+# Connect one chain from scan_in to scan_out through the flops in order, then
+# through the chains of each partition given, one after the other.
+proc scan_connect { block chain flops { partitions {} } } {
   # A chain must not end on a synchronizer's first stage.
   if { [llength $flops] > 1 && [regexp {sync.*stage1} [[lindex $flops end] getName]] } {
     set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
@@ -129,6 +177,20 @@ proc scan_connect { block chain flops } {
     if { $previous == "NULL" } {
       set previous [odb::dbNet_create $block [$flop getName]__qn]
       [$flop findITerm QN] connect $previous
+    }
+  }
+
+  foreach inst $partitions {
+    for { set index 0 } { $index < [scan_partition_chains $inst] } { incr index } {
+      set scan_in [$inst findITerm "scan_in\[$index\]"]
+      scan_release $scan_in
+      $scan_in connect $previous
+      set scan_out [$inst findITerm "scan_out\[$index\]"]
+      set previous [$scan_out getNet]
+      if { $previous == "NULL" } {
+        set previous [odb::dbNet_create $block [$inst getName]__scan_out_$index]
+        $scan_out connect $previous
+      }
     }
   }
 

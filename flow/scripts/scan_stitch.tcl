@@ -11,8 +11,20 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # is walked row by row, turning at its edges.
 set domains [scan_domains $block]
 set shares [scan_shares $domains [scan_chain_count $block]]
+set partitions [scan_partitions $block]
 set chain 0
 foreach domain [lsort [dict keys $domains]] {
+  # Partitions in the order of their centres in x, one share to each band,
+  # so that a band's chain ends beside the partition that it joins.
+  set joined {}
+  if { [dict exists $partitions $domain] } {
+    foreach inst [dict get $partitions $domain] {
+      set box [$inst getBBox]
+      lappend joined [list [expr { [$box xMin] + [$box xMax] }] [expr { [$box yMin] + [$box yMax] }] $inst]
+    }
+    set joined [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $joined]] { lindex $entry 2 }]
+  }
+
   set placed {}
   foreach flop [dict get $domains $domain] {
     lassign [$flop getLocation] x y
@@ -30,8 +42,11 @@ foreach domain [lsort [dict keys $domains]] {
       lappend keyed [list $row [expr { $row % 2 ? -$x : $x }] $flop]
     }
     set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
-    scan_connect $block $chain $ordered
-    puts "scan: chain $chain on $domain stitched by place, [llength $ordered] flops"
+    set first [expr { $part * [llength $joined] / $count }]
+    set last [expr { ($part + 1) * [llength $joined] / $count - 1 }]
+    set members [lrange $joined $first $last]
+    scan_connect $block $chain $ordered $members
+    puts "scan: chain $chain on $domain stitched by place, [llength $ordered] flops, partitions [lmap inst $members { $inst getName }]"
     incr chain
   }
 }
