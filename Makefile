@@ -153,6 +153,19 @@ unit: $(addprefix unit-,$(UNIT_TESTS))
 unit-%: FORCE
 	$(call unit_test,tests/unit/$*.f,$(BUILD)/tests/unit/$*.log)
 
+# Kit cell models, for the kit cells that the RTL holds (clock gates and the
+# reset bypass) and for the netlists
+CHECKS         ?= $(BUILD)/checks
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
+KIT_MODELS     := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
+
+$(CELL_MODELS): $(KIT_MODELS)
+	mkdir -p $(@D)
+	for vt in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done > $@.new
+	mv $@.new $@
+
 # The bench, its runs and the clock period come from the top's design file.
 DESIGN_TOP   := designs/irc_top.json
 design_value  = $(shell $(PYTHON) -c 'import glob, json; d = json.load(open("$(DESIGN_TOP)")); b = d["bench"]; print($(1))')
@@ -163,8 +176,8 @@ BENCH_INC     = $(call design_value," ".join((d.get("inc") or []) + (b.get("inc"
 bench: $(DESIGN_TOP) $(addprefix bench-,$(BENCH_RUNS))
 	@test -n "$(BENCH_RUNS)" || { echo "$(DESIGN_TOP) names no bench run"; exit 1; }
 
-bench-%: $(DESIGN_TOP) FORCE
-	$(call bench_run,$(call design_value,b["top"]),$(BENCH_FILES),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(BUILD)/tests/bench/run$*.log)
+bench-%: $(DESIGN_TOP) $(CELL_MODELS) FORCE
+	$(call bench_run,$(call design_value,b["top"]),$(CELL_MODELS) $(BENCH_FILES),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(BUILD)/tests/bench/run$*.log)
 
 test: unit bench
 
@@ -333,16 +346,6 @@ check-targets-selftest:
 
 # The kit models RVT cells only; the LVT and SLVT cells differ in the name's
 # suffix alone, so each file is read three times under the three names.
-CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
-KIT_MODELS     := $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-                    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
-
-$(CELL_MODELS): $(KIT_MODELS)
-	mkdir -p $(@D)
-	for vt in R L SL; do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done > $@.new
-	mv $@.new $@
-
 # ----------------------------------------------------------------------------
 # Four-state run from X
 # ----------------------------------------------------------------------------

@@ -33,6 +33,8 @@
   "bench": {
     "top": "irc_tb",
     "files": [
+      "rtl/common/irc_reset_sync.sv",
+      "rtl/common/irc_sync_2ff.sv",
       "rtl/top/irc_bcast_stage.sv",
       "rtl/top/irc_collector_stage.sv",
       "rtl/top/irc_config_stage.sv",
