@@ -255,7 +255,7 @@ FORCE:
 # Project sign-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own signoff-run-slice signoff-run-top check-floorplan check-targets \
+.PHONY: signoff signoff-own signoff-run-slice signoff-run-top check-floorplan check-floorplan-selftest check-targets \
         check-targets-selftest xcheck xcheck-selftest scan-shift scan-slice scan-top scan-selftest \
         flat-timing flat-timing-selftest own-selftest
 
@@ -299,7 +299,7 @@ signoff-run-slice:
 signoff-run-top:
 	$(SIGNOFF) run signoff/irc_top.toml
 
-own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest
+own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest check-floorplan-selftest
 
 # Both levels are checked before the result is given.
 check-floorplan:
@@ -311,6 +311,19 @@ check-floorplan:
 	  --floorplan $(BUILD)/irc_top/floorplan/floorplan.json --config flow/irc_top/config.mk \
 	  --lef $(SLICE_ABSTRACT)/irc_slice.lef || status=1; \
 	exit $$status
+
+# The top's check must fail once one slice's scan input is cut off its chain.
+check-floorplan-selftest:
+	@mkdir -p $(CHECKS)/floorplan_selftest
+	@sed 's/( u_slice3 scan_in\[2\] )//' $(BUILD)/irc_top/final/irc_top.def > $(CHECKS)/floorplan_selftest/broken.def
+	@if $(PYTHON) scripts/check_floorplan.py irc_top --def $(CHECKS)/floorplan_selftest/broken.def \
+	    --floorplan $(BUILD)/irc_top/floorplan/floorplan.json --config flow/irc_top/config.mk \
+	    --lef $(SLICE_ABSTRACT)/irc_slice.lef > $(CHECKS)/floorplan_selftest/check.log 2>&1; then \
+	  echo "the floorplan check passed a top with a slice's scan input cut off"; exit 1; \
+	else \
+	  grep "^FAIL" $(CHECKS)/floorplan_selftest/check.log; \
+	  echo "the floorplan check fails on a top with a slice's scan input cut off, as it should"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Targets of the final layouts

@@ -87,7 +87,7 @@ output_ns = [0.0, 0.581]
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement, and the top's core_clk chains run on through the slices' chains; the RTL ties scan_out and the slices' scan_in low"
