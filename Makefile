@@ -142,11 +142,7 @@ equiv-placed-slice: $(SLICE_PLACED_NETLIST) $(SLICE_SYNTH)/irc_slice.v
 # Simulation
 # ----------------------------------------------------------------------------
 
-# The ingress FIFO's unit testbench still expects the reset window of the
-# earlier synchronizer and fails; it is a listed miss (signoff/pending) and
-# runs by itself as unit-ingress_fifo.
-UNIT_MISSES := ingress_fifo
-UNIT_TESTS  := $(filter-out $(UNIT_MISSES),$(basename $(notdir $(wildcard tests/unit/*.f))))
+UNIT_TESTS  := $(basename $(notdir $(wildcard tests/unit/*.f)))
 
 unit: $(addprefix unit-,$(UNIT_TESTS))
 

@@ -10,6 +10,7 @@ module tb_ingress_fifo;
   localparam real RESET_NS    = 40.0;
   localparam int  OFFSETS     = 28;
   localparam real OFFSET_STEP = 0.25;
+  localparam real TIMEOUT_NS  = 100000.0;
 
   logic         core_clk = 1'b0;
   logic         ctl_clk  = 1'b0;
@@ -38,11 +39,17 @@ module tb_ingress_fifo;
   logic         next_last;
   logic         pop;
   logic         pop_enable = 1'b0;
+  logic         reading = 1'b0;
 
   int           next_seq = 0;
   int           last_read = -1;
+  int           pin_mark = -1;
   int           reset_mark = -1;
-  int           reset_edges = 0;
+  realtime      fall_time = 0.0;
+  int           link_reset_edges = 0;
+  int           link_release_edges = 0;
+  int           core_reset_edges = 0;
+  logic         record_held = 1'b0;
   int           reads = 0;
   int           errors = 0;
   int           pop_percent = 70;
@@ -105,16 +112,30 @@ module tb_ingress_fifo;
     if (s_axis_tvalid && s_axis_tready) begin
       next_seq = next_seq + 1;
     end
-    // the write side enters reset on the second link edge after a pin falls
-    if (!link_rst_n || !core_rst_n) begin
-      if (s_axis_tready && reset_edges >= 3) begin
-        $error("tready high while a reset pin is asserted");
+
+    // write side reset window
+    // tready may still be high on the first two link edges after a pin
+    // falls, and the beats taken on them are cleared with the FIFO. It stays
+    // low until both pins have been synchronized out, two edges after release.
+    if ((!link_rst_n || !core_rst_n) && $realtime > fall_time) begin
+      link_reset_edges++;
+      link_release_edges = 0;
+      if (s_axis_tready && link_reset_edges >= 3) begin
+        $error("tready high on link edge %0d after a reset pin fell", link_reset_edges);
         errors++;
       end
-      reset_edges++;
-    end else begin
-      reset_edges = 0;
+      if (link_reset_edges == 3) begin
+        reset_mark = next_seq - 1;
+      end
+    end else if (link_rst_n && core_rst_n) begin
+      link_reset_edges = 0;
+      link_release_edges++;
+      if (s_axis_tready && link_release_edges <= 2) begin
+        $error("tready high on link edge %0d after the reset pins rose", link_release_edges);
+        errors++;
+      end
     end
+
     // after a reset the beat is offered from the first cycle
     // a record once begun is finished at the end of the run
     s_axis_tvalid <= (writing || next_seq[0]) && ($urandom_range(9, 0) < 8 || !link_rst_n || !core_rst_n);
@@ -133,6 +154,26 @@ module tb_ingress_fifo;
     if (read_hold && u_dut.read_rst) begin
       held_flushes++;
     end
+
+    // read side reset window
+    // The read side takes the pin on the second core edge after it falls and
+    // is cleared within two more edges, or four when it first finishes a
+    // record begun before the reset. After that it offers no beat until the
+    // reset ends.
+    if ((!link_rst_n || !core_rst_n) && $realtime > fall_time) begin
+      core_reset_edges++;
+      if (read_hold && core_reset_edges >= 3) begin
+        record_held = 1'b1;
+      end
+      if (head_valid && !read_hold && core_reset_edges > (record_held ? 6 : 4)) begin
+        $error("beat offered on core edge %0d after a reset pin fell", core_reset_edges);
+        errors++;
+      end
+    end else if (link_rst_n && core_rst_n) begin
+      core_reset_edges = 0;
+      record_held      = 1'b0;
+    end
+
     if (pop) begin
       int seq;
       seq = -1;
@@ -150,7 +191,8 @@ module tb_ingress_fifo;
           errors++;
         end
       end else begin
-        // a beat may be skipped only if it was accepted before a reset
+        // a beat may be skipped only if it was accepted before the write
+        // side entered reset, and none of those is read once it has
         if (seq != last_read + 1 && seq - 1 > reset_mark) begin
           $error("beats %0d to %0d lost outside a reset", last_read + 1, seq - 1);
           errors++;
@@ -164,13 +206,21 @@ module tb_ingress_fifo;
           errors++;
         end
       end
+      if (seq > pin_mark && (!link_rst_n || !core_rst_n)) begin
+        $error("beat %0d accepted after a reset pin fell was read during the reset", seq);
+        errors++;
+      end
       if (seq >= 0) begin
         last_read = seq;
         reads++;
       end
     end
+    // The FIFO outputs are unknown until the synchronizers have taken the
+    // pin twice, so the reader waits for the power-up reset to end, as the
+    // decode does in its own reset. Otherwise an unknown pop latches in
+    // read_hold and stops the reader.
     read_hold  <= pop & ~read_hold & ~head_last;
-    pop_enable <= $urandom_range(9, 0) < pop_percent / 10;
+    pop_enable <= ($urandom_range(9, 0) < pop_percent / 10) && reading;
   end
 
   // ==========================================================================
@@ -179,11 +229,14 @@ module tb_ingress_fifo;
   // Each reset pin alone and both together, asserted at every quarter
   // nanosecond across seven nanoseconds after a write, which covers every
   // core_clk cycle of the pointer transfer, at the minimum length.
+  // A pin change can fall on a core_clk edge, so fall_time is set with it
+  // and that edge is not counted, as the synchronizer may not have taken it.
   initial begin
     #(RESET_NS);
     core_rst_n = 1'b1;
     ctl_rst_n  = 1'b1;
     link_rst_n = 1'b1;
+    reading    = 1'b1;
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < OFFSETS; offset++) begin
@@ -192,6 +245,8 @@ module tb_ingress_fifo;
         #($urandom_range(150, 40));
         @(posedge link_clk iff (s_axis_tvalid && s_axis_tready));
         #(offset * OFFSET_STEP + 0.013);
+        pin_mark  = next_seq - 1;
+        fall_time = $realtime;
         if (kind != 1) begin
           link_rst_n = 1'b0;
         end
@@ -199,9 +254,6 @@ module tb_ingress_fifo;
           core_rst_n = 1'b0;
         end
 
-        // beats accepted until tready falls may be flushed
-        @(posedge link_clk iff !s_axis_tready);
-        reset_mark = next_seq - 1;
         #(RESET_NS);
         link_rst_n = 1'b1;
         core_rst_n = 1'b1;
@@ -223,6 +275,11 @@ module tb_ingress_fifo;
       $error("FAIL tb_ingress_fifo: %0d errors", errors);
     end
     $finish;
+  end
+
+  initial begin
+    #(TIMEOUT_NS);
+    $fatal(1, "timeout after %0d beats accepted and %0d read", next_seq, reads);
   end
 
 endmodule
