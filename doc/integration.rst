@@ -94,7 +94,29 @@ because the macro has no characterized power.
 
 The block uses full scan with muxed scan flops. The top has 10 chains on
 scan_in[9:0] and scan_out[9:0], and each chain stays within one clock
-domain. Each slice has four chains of its own. scan_en selects shift, and
+domain. Each slice has four chains of its own, and the top joins them to
+its own: each of the chains 0 to 7 (core_clk) runs through the top's flops
+of one band and then through one slice's four chains. Chain 8 is on
+ctl_clk and chain 9 on link_clk. The following table gives the chain
+lengths of the delivered layout.
+
+=======  ========  ============  ===========  ======
+Chain    Clock     Top flops     Slice        Length
+=======  ========  ============  ===========  ======
+0        core_clk  741           u_slice4     11,723
+1        core_clk  741           u_slice0     11,723
+2        core_clk  741           u_slice5     11,723
+3        core_clk  741           u_slice1     11,723
+4        core_clk  741           u_slice6     11,723
+5        core_clk  741           u_slice2     11,723
+6        core_clk  741           u_slice7     11,723
+7        core_clk  737           u_slice3     11,719
+8        ctl_clk   187           none         187
+9        link_clk  2,340         none         2,340
+=======  ========  ============  ===========  ======
+
+The slices' scan_in pins are tied low in the RTL and driven by the top's
+chains in the netlist. scan_en selects shift, and
 test_mode must be high for the whole test. test_mode bypasses the reset
 synchronizers, so the reset pins act directly, and it turns every clock
 gate on. In functional operation both

@@ -773,8 +773,12 @@ The scan ports are scan_en, test_mode, scan_in and scan_out. The top has
 domain has at least one chain, and the chains are divided among the
 domains in proportion to their flops. No chain ends on a synchronizer's
 first stage. The RTL declares the scan ports and ties scan_out low, and
-the chains are stitched in the layout flow. Shift runs at 100 MHz on all
-three clock pins.
+the chains are stitched in the layout flow. The top concatenates each
+slice's four chains with one of its own core_clk chains: chain N runs from
+scan_in[N] through the top's flops of its band and then through the four
+chains of the slice beside that band, to scan_out[N]. Chains 8 and 9 hold
+the ctl_clk and link_clk flops. Shift runs at 100 MHz on all three clock
+pins.
 
 
 15 Floorplan
