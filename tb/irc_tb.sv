@@ -1366,6 +1366,14 @@ module irc_tb;
       note($sformatf("4 us skew: %0d results", results_total));
     endtask
 
+    // Slice 1 takes 32 site A records and stalls the decode on the next,
+    // and the rest wait in the ingress FIFO and the bench's queue. The drain
+    // limit allows the 32-cycle age sweep and the credit loop on top of the
+    // age limit for the sixteen records that must leave first.
+    localparam int FILL_RECORDS      = 48;
+    localparam int FILL_CHECK_CYCLES = 1000;
+    localparam int FILL_DRAIN_CYCLES = AGE_LIMIT + 400;
+
     task test_drops();
       longint start;
       longint records_slice0;
@@ -1393,6 +1401,34 @@ module irc_tb;
       check_conservation();
       note($sformatf("4.5 us skew on slice 0 (%0d age, %0d order drops), silent site B on slice 1 (%0d age drops)",
                      count_age[0], count_order[0], count_age[1]));
+
+      // Site A of carrier 1 sends back to back while site B stays silent, so
+      // slice 1 fills with unmatched records and the decode stalls on its
+      // credit. The slice holds no pair and raises no hold, so its age drops
+      // must go on and free the ingress.
+      clear_counters();
+      start = core_cycle + 2;
+      plan_carrier(1, FILL_RECORDS, start, 0.0, 0.0, 0.0, 1, 0, 0, EXPECT_NONE, 0);
+      commit_stage();
+      wait_until(start + FILL_CHECK_CYCLES);
+      if (ingress_idle() || s_axis_tready !== 1'b0) begin
+        fail($sformatf("ingress not held by the full site A buffer of slice 1 (%0d records accepted)",
+                       records_in_carrier[1]));
+      end
+      while (!ingress_idle() && core_cycle < start + FILL_DRAIN_CYCLES) begin
+        @(posedge core_clk);
+      end
+      if (!ingress_idle()) begin
+        fail($sformatf("ingress still held %0d cycles after the full buffer of slice 1 began, %0d of %0d records taken",
+                       core_cycle - start, records_in_carrier[1], FILL_RECORDS));
+      end
+      note($sformatf("full buffer on slice 1: ingress free again %0d cycles after the first record", core_cycle - start));
+      settle(AGE_LIMIT + 600);
+      read_counters();
+      check_no_drops(8'hFD);
+      check_count("DROP_AGE[1] after the full buffer", count_age[1], FILL_RECORDS);
+      check_count("DROP_ORDER[1] after the full buffer", count_order[1], 0);
+      check_conservation();
     endtask
 
     // --------------------------------------------------------------------------
