@@ -1177,8 +1177,9 @@ module irc_tb;
     // --------------------------------------------------------------------------
     // resets
     // --------------------------------------------------------------------------
-    localparam bit [15:0] RESET_CARRIERS = MAPPED_CARRIERS;
-    localparam int        RESET_RBS      = 3;
+    localparam bit [15:0] RESET_CARRIERS   = MAPPED_CARRIERS;
+    localparam int        RESET_RBS        = 3;
+    localparam int        RESET_SWEEP_STEP = 16;
 
     logic [7:0] map_top_byte = 8'hFF;
 
@@ -1276,6 +1277,15 @@ module irc_tb;
         reset_in_traffic(0, 0, 1, offset);
       end
       for (int offset = 0; offset < 6; offset++) begin
+        reset_in_traffic(1, 0, 0, offset);
+      end
+
+      // The offsets above all fall in one phase of the mission traffic, so
+      // core resets also step across a whole RB period. With a step shorter
+      // than the 36 entries of a joint matrix, every slice is reset at least
+      // once while its engine takes one in, wherever its carrier sits in the
+      // period.
+      for (int offset = RESET_SWEEP_STEP; offset < int'(MISSION_RB_CYCLES); offset += RESET_SWEEP_STEP) begin
         reset_in_traffic(1, 0, 0, offset);
       end
     endtask
