@@ -12,7 +12,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth synth-slice synth-top cmul-counts macros unit bench test ci \
+.PHONY: all doc-images synth synth-slice synth-top cmul-counts macros unit bench test ci \
         check-withdrawn check-withdrawn-selftest equiv-slice equiv-placed-slice \
         early-slice early-top clean FORCE
 
@@ -448,3 +448,17 @@ flat-timing-selftest:
 
 flat-tight:
 	$(call flat_timing,func,SS,$(SLICE_RUN),$(TOP_RUN),$(CHECKS)/flat_selftest/tight.log,$(CHECKS)/flat_selftest/tight.sdc)
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the README
+# ----------------------------------------------------------------------------
+
+# The flow's pictures of the final layouts, reduced to 800 pixels and a
+# palette so that they stay small in the repository.
+doc-images: doc/images/irc_slice.png doc/images/irc_top.png
+
+doc/images/irc_slice.png: $(BUILD)/irc_slice/irc_slice_final.png
+	convert $< -resize 800x -colors 256 $@
+
+doc/images/irc_top.png: $(BUILD)/irc_top/irc_top_final.png
+	convert $< -resize 800x -colors 256 $@
