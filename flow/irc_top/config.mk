@@ -114,11 +114,11 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
 # the default activity, and its four SRAMs at 3 mW each.
 export BLOCK_POWER_W         = irc_slice:0.064
 
-# Supply bump rows 32.4 um apart, a bump on every second M9 strap pair along
-# them (43.2 um), VDD and VSS in a checkerboard. The drop analysis takes a
-# slice's power at its centre, which reads 4.2% there; the spine's cells read
-# 1.7% (1.4% with rows 21.6 um apart, 3.5% at 43.2 um).
-export BUMP_PITCH            = 32.4
+# Supply bump rows 21.6 um apart, a bump on every second M9 strap pair along
+# them (21.6 um), VDD and VSS in a checkerboard. The drop analysis takes a
+# slice's power at its centre on the slice's M6 pins, so the M7 straps at
+# 5.4 um keep that current's path along M6 short.
+export BUMP_PITCH            = 21.6
 
 # -----------------------------------------------------------------------------
 # ECO

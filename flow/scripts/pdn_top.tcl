@@ -14,9 +14,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 2.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 6.000
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.000
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing 1.600 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.600 -pitch 10.8 -offset 3.000
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
