@@ -96,9 +96,10 @@ S2    Egress hangs with a receiver that waits for       fixed     The output reg
 S3    Egress back-pressure fills the slices with        fixed     The aligner's arrival clock stops in every slice  +test=backpressure: egr_ready held low for 2 us
       paired records, the ingress stalls, and good                while the header decode waits for a credit of a   with 3.9 us of skew, ingress held, no drop
       records that wait for their partners age out.               slice that holds paired records (bcast_hold).     expected.
-S4    The 371.6 ps egress budget leaves out the         open      The egress output registers are clocked from a    Sign-off timing of the egr_* ports after the
-      insertion delay of the output registers' clock.             short branch taken early from the core_clk tree.  clock tree is built. Open until the clock tree
-                                                                                                                    is built.
+S4    The 371.6 ps egress budget leaves out the         open      An early clock branch to the egress registers     The egress counted from the core_clk pin after
+      insertion delay of the output registers' clock.             was built and timed (R03). It took 280 ps by      the tree (R03): 871 ps through the balanced
+                                                                  itself, so the registers stay on the balanced     tree and 414 ps with the early branch, against
+                                                                  tree.                                             371.6 ps. Open and listed (egress_pin_budget).
 S5    A write of DIAG_LOAD or SKETCH_SCALE in the       fixed     A slice samples both settings once per RB, when   +test=config, with settings written in mid-
       middle of an RB gives a result that mixes old               its pair stream delivers word 0.                  traffic and every result matched to exactly one
       and new settings.                                                                                             setting.

@@ -18,6 +18,8 @@ r04_first_signoff.rst              irc_slice   sign-off       +30.2      0      
 r04_first_signoff.rst              irc_top     sign-off       +23.1      0       -202     1 track   0    6,594
 r05_final_signoff.rst              irc_slice   sign-off       +54.3      0       +6.1     0         0    7,683
 r05_final_signoff.rst              irc_top     sign-off       +8.5       0       +16.1    1 track   n/a  6,604
+r06_joined_scan_signoff.rst        irc_slice   sign-off       +54.3      0       +6.1     0         0    7,683
+r06_joined_scan_signoff.rst        irc_top     sign-off       +36.2      0       +9.4     5 tracks  0    6,608
 =================================  ==========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;

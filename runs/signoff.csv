@@ -1,0 +1,28 @@
+name,figure,value
+irc_slice,bench_rb_interval_cycles,168
+irc_slice,cell_area_um2,7683.02
+irc_slice,core_area_um2,14565.5
+irc_slice,die_area_um2,15102.3
+irc_slice,excepted_endpoints,0
+irc_slice,exceptions,4
+irc_slice,hold_slack_ns,0.006148
+irc_slice,period_ns,1.16257
+irc_slice,power_mw,33.912
+irc_slice,setup_slack_ns,0.054284
+irc_slice,synth_cells,39392
+irc_slice,timed_endpoints,44974
+irc_slice,wire_length_um,331346
+irc_top,bench_rb_interval_cycles,168
+irc_top,cell_area_um2,6608.46
+irc_top,core_area_um2,29568.2
+irc_top,die_area_um2,169048
+irc_top,excepted_endpoints,1180
+irc_top,exceptions,18
+irc_top,hold_slack_ns,0.009394
+irc_top,max_delays_ns,3.72257
+irc_top,period_ns,1.16257
+irc_top,power_mw,285.298
+irc_top,setup_slack_ns,0.036174
+irc_top,synth_cells,27836
+irc_top,timed_endpoints,37457
+irc_top,wire_length_um,493064
