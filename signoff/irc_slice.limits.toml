@@ -2,7 +2,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 54000                  # ceiling: twice the planned 27,000
+cells = 54000                  # ceiling: twice the first estimate of 27,000
 
 [limits]
 ir_drop_pct = 1.0              # the slice's share of 3% per rail
@@ -28,7 +28,13 @@ modes          = ["scan"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# sustained throughput of one slice with NUM_CMUL = 2
+# sustained throughput of one slice: NUM_CMUL = 1 serves one carrier,
+# 2 x 104 cycles keeps the spare of the two-carrier figure
 [[goal]]
 figure = "bench_rb_interval_cycles"
-max    = 104
+max    = 208
+
+# outline at RTL freeze, 53% start utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 15103

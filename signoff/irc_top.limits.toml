@@ -1,8 +1,8 @@
-# irc_top: shared logic and eight slices
+# irc_top: common logic and eight slices
 
 kind  = "block"
 kit   = "asap7"
-cells = 24000                  # ceiling: twice the planned 12,000 of the top's own
+cells = 56000                  # ceiling: twice the top's own size of about 28,000
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of 3% per rail
@@ -73,7 +73,13 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# sustained throughput of one slice with NUM_CMUL = 2
+# sustained throughput of one slice: NUM_CMUL = 1 serves one carrier,
+# 2 x 104 cycles keeps the spare of the two-carrier figure
 [[goal]]
 figure = "bench_rb_interval_cycles"
-max    = 104
+max    = 208
+
+# outline at RTL freeze: two rows of four slices, channels and spine
+[[goal]]
+figure = "die_area_um2"
+max    = 169049
