@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all doc-images synth synth-slice synth-top cmul-counts macros unit bench test ci \
-        check-withdrawn check-withdrawn-selftest equiv-slice equiv-placed-slice \
+        check-withdrawn check-withdrawn-selftest equiv-slice equiv-placed-slice equiv-freeze \
         early-slice early-top clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -137,6 +137,20 @@ equiv-slice: $(SLICE_SYNTH)/irc_slice.v
 
 equiv-placed-slice: $(SLICE_PLACED_NETLIST) $(SLICE_SYNTH)/irc_slice.v
 	$(call equivalence,irc_slice,$(SLICE_SYNTH)/irc_slice.words.v,$<,$(SLICE_SYNTH)/stages,core_clk,$(BUILD)/irc_slice/equiv/placed)
+
+# The slice's RTL against that of the RTL freeze, through the freeze's
+# netlist: the current RTL is the reference, the netlist is synthesized from
+# the frozen files taken out of the repository's history.
+RTL_FREEZE  ?= f10053a
+FREEZE_DIR  := $(BUILD)/irc_slice/freeze
+
+equiv-freeze: $(SLICE_SYNTH)/irc_slice.v
+	rm -rf $(FREEZE_DIR)
+	mkdir -p $(FREEZE_DIR)/source
+	git archive $(RTL_FREEZE) rtl constraints/irc_slice.func.sdc | tar -x -C $(FREEZE_DIR)/source
+	git diff --stat $(RTL_FREEZE) -- rtl
+	$(call synthesize,irc_slice,$(addprefix $(FREEZE_DIR)/source/,$(SLICE_RTL)),$(FREEZE_DIR)/source/constraints/irc_slice.func.sdc,$(FREEZE_DIR)/synth,,,$(THREADS))
+	$(call equivalence,irc_slice,$(SLICE_SYNTH)/irc_slice.words.v,$(FREEZE_DIR)/synth/irc_slice.v,$(FREEZE_DIR)/synth/stages,core_clk,$(FREEZE_DIR)/equiv)
 
 # ----------------------------------------------------------------------------
 # Simulation

@@ -325,12 +325,15 @@ module irc_aligner
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin
-      act_carrier   <= compare_carrier;
-      act_head      <= compare_head;
-      act_has       <= compare_has;
-      act_expired   <= compare_expired;
-      act_equal     <= seq[0] == seq[1];
-      act_a_earlier <= (seq_distance > 12'sd0 && seq_distance <= HALF_SEQ) || seq_distance < -HALF_SEQ;
+      act_carrier    <= compare_carrier;
+      act_head[0]    <= compare_head[0];
+      act_head[1]    <= compare_head[1];
+      act_has[0]     <= compare_has[0];
+      act_has[1]     <= compare_has[1];
+      act_expired[0] <= compare_expired[0];
+      act_expired[1] <= compare_expired[1];
+      act_equal      <= seq[0] == seq[1];
+      act_a_earlier  <= (seq_distance > 12'sd0 && seq_distance <= HALF_SEQ) || seq_distance < -HALF_SEQ;
     end
   end
 
