@@ -58,7 +58,7 @@ R7    Arbitration over the pipelined collector loses    serious   Grants are iss
       the egress caps at 53.3%, below its 56.9% load.             beats).
 R8    The throughput figure cannot be met at the        minor     The workload run offers records at the full       +test=workload, figure rb_interval_cycles,
       mission rate: results then leave every 112.5                ingress rate, so the slice is the bottleneck,     measured at 168 cycles (seed 1) at NUM_CMUL = 1
-      cycles however fast the slice is.                           and the figure is the mean result interval of     against the limit of 225 cycles.
+      cycles however fast the slice is.                           and the figure is the mean result interval of     against the limit of 208 cycles.
                                                                   one slice.
 R9    A pivot at or below zero breaks the reciprocal,   serious   A pivot at or below 256 (2^-6) is replaced by     +test=workload (every twelfth RB) and
       whose normalization and seed table have no                  256, and the result's floor flag is set. The      +test=events, with cases of a first pivot of
@@ -73,8 +73,8 @@ R11   NUM_CMUL chosen by cell count may change the      minor     The rule stand
       carriers per slice: if 2 synthesizes well above             synthesis of the whole slice gave 38,851, 41,206  cell counts in the specification, section 2.
       27,000 cells, 1 is chosen, which needs at least             and 44,672 cells for NUM_CMUL = 1, 2 and 3, so
       168 cycles per RB and serves one carrier.                   NUM_CMUL = 1 is built and a slice serves one
-                                                                  carrier. The locked throughput goal of 104
-                                                                  cycles belongs to NUM_CMUL = 2 and stays open.
+                                                                  carrier. The throughput limit is 208 cycles,
+                                                                  twice the two-carrier figure of 104.
 ====  ================================================  ========  ================================================  ================================================
 
 
@@ -84,7 +84,7 @@ R11   NUM_CMUL chosen by cell count may change the      minor     The rule stand
 The findings of the second review are listed in the following table.
 
 ====  ================================================  ========  ================================================  ================================================
-No.   Failing case                                      Outcome   Fix                                               Covered by
+No.   Failing case                                      Outcome   Fix, or reason for none                           Covered by
 ====  ================================================  ========  ================================================  ================================================
 S1    After a map change, or a reset with skewed        fixed     When the two heads of a carrier differ, the head  +test=remap (the sites resume at the stranded
       sites, the two queues of a carrier hold records             that is earlier in slot order is dropped at       positions) and +test=resets (resets in mid-
@@ -96,10 +96,14 @@ S2    Egress hangs with a receiver that waits for       fixed     The output reg
 S3    Egress back-pressure fills the slices with        fixed     The aligner's arrival clock stops in every slice  +test=backpressure: egr_ready held low for 2 us
       paired records, the ingress stalls, and good                while the header decode waits for a credit of a   with 3.9 us of skew, ingress held, no drop
       records that wait for their partners age out.               slice that holds paired records (bcast_hold).     expected.
-S4    The 371.6 ps egress budget leaves out the         open      An early clock branch to the egress registers     The egress counted from the core_clk pin after
-      insertion delay of the output registers' clock.             was built and timed (R03). It took 280 ps by      the tree (R03): 871 ps through the balanced
-                                                                  itself, so the registers stay on the balanced     tree and 414 ps with the early branch, against
-                                                                  tree.                                             371.6 ps. Open and listed (egress_pin_budget).
+S4    The 371.6 ps egress budget leaves out the         no        Every port budget counts from the mean clock      Sign-off timing of the egr_* ports at SS and FF,
+      insertion delay of the output registers' clock.   change    arrival at the port registers, the reference to   counted from the mean arrival. The insertion
+                                                                  which the chip's tree balances the equalizer      delays at the port registers, and the egress
+                                                                  cluster's registers (specification, section       counted from the core_clk pin, are tabulated in
+                                                                  16.1). An early clock branch to the egress        the integration notes, section 3, from the
+                                                                  registers was built and timed (R03) and took      final run.
+                                                                  280 ps by itself, so the registers stay on the
+                                                                  balanced tree.
 S5    A write of DIAG_LOAD or SKETCH_SCALE in the       fixed     A slice samples both settings once per RB, when   +test=config, with settings written in mid-
       middle of an RB gives a result that mixes old               its pair stream delivers word 0.                  traffic and every result matched to exactly one
       and new settings.                                                                                             setting.

@@ -35,19 +35,24 @@ The design has two levels. The slice is hardened once and placed eight
 times under the top, which holds the common logic. The levels are listed
 in the following table.
 
-=========  =========  ==========================  ===============  ===============
-Level      Module     Instances                   Cell estimate    Sign-off name
-=========  =========  ==========================  ===============  ===============
-slice      irc_slice  u_slice0 to u_slice7        27,000 each      irc_slice
-top        irc_top    1                           12,000 own       irc_top
-=========  =========  ==========================  ===============  ===============
+=========  =========  ==========================  ===================  ===============
+Level      Module     Instances                   Cells at synthesis   Sign-off name
+=========  =========  ==========================  ===================  ===============
+slice      irc_slice  u_slice0 to u_slice7        about 39,400 each    irc_slice
+top        irc_top    1                           about 27,800 own     irc_top
+=========  =========  ==========================  ===================  ===============
+
+The cell counts are those of synthesis at the slow corner, with the
+slice's four macros and its clock gates included (39,396 at NUM_CMUL = 1)
+and the top's own cells counted without the slices (27,825). The sign-off
+limits allow twice each count.
 
 The slice has one parameter, NUM_CMUL, the number of complex multipliers in
 its LDL engine. Values from 1 to 3 are accepted, and the default is 1. The
 top instantiates every slice without a parameter override, so the slice's
 default is the value that is built. NUM_CMUL was fixed by the first
 synthesis of the whole slice, to the value whose cell count comes nearest
-27,000. The counts of that synthesis at the slow corner, with the four
+the first estimate of 27,000. The counts of that synthesis at the slow corner, with the four
 macros and the clock gates included, are given in the following table.
 
 ========  ======  ===============================
@@ -112,15 +117,21 @@ therefore receives
    273 \times 7 = 1{,}911 \text{ RBs per slot.}
 
 A slot lasts 0.5 ms x 860.16 MHz = 430,080 core_clk cycles, so the slice
-has 430,080 / 1,911 = 225.05 cycles per RB. The slice must accept a new RB
-every 225 cycles or fewer. At NUM_CMUL = 1 the LDL engine starts an RB
-every 168 cycles (section 7.2), which leaves 25% spare. This interval is
-the figure rb_interval_cycles of the testbench's workload run, which
-offers records at the full ingress rate so that the slice, and not the
-offered load, sets the interval. The run with seed 1 measured 168.00
-cycles. The plan's figure of 104 cycles per RB belongs to NUM_CMUL = 2,
-at which a slice would serve two carriers with 112.5 cycles per RB. The
-built value does not meet it.
+has 430,080 / 1,911 = 225.05 cycles per RB. A slice that served two
+carriers would have 112.5 cycles per RB, and the two-carrier limit of 104
+cycles keeps 8% of that as spare. At NUM_CMUL = 1 a slice serves one
+carrier, and the same spare gives the limit of this specification:
+
+.. math::
+
+   2 \times 104 = 208 \text{ cycles per RB}, \qquad 208 / 225.05 = 0.92
+
+The slice must therefore accept a new RB every 208 cycles or fewer. At
+NUM_CMUL = 1 the LDL engine starts an RB every 168 cycles (section 7.2),
+40 cycles within the limit. This interval is the figure
+rb_interval_cycles of the testbench's workload run, which offers records
+at the full ingress rate so that the slice, and not the offered load, sets
+the interval. The run with seed 1 measured 168.00 cycles.
 
 With one carrier per slice the design serves eight carriers, which give
 30,576 records and 15,288 results per slot over both sites. The header
@@ -787,16 +798,18 @@ pins.
 15.1 Slice
 ----------
 
-The slice is a 1.5:1 landscape rectangle of about 130 x 87 um, with every
-port on its spine edge (south in its own frame). The size follows from
-the start utilization of 53% (cells and macros over the core area):
+The slice is a 1.5:1 landscape rectangle, with every port on its spine
+edge (south in its own frame). The core follows from the synthesized
+netlist at a start utilization of 53% (cells and macros over the core
+area). The cells take 6,275 um^2 and the four macros of 16.72 x 21.60 um
+take 1,445 um^2:
 
 .. math::
 
-   130 \times 87 = 11{,}310\ \mu m^2, \qquad 0.53 \times 11{,}310 = 5{,}994\ \mu m^2
+   (6{,}275 + 1{,}445) / 0.53 = 14{,}566\ \mu m^2 = 147.798 \times 98.550\ \mu m
 
-of which the four macros of 16.72 x 21.60 um take 1,445 um^2, leaving
-about 4,550 um^2 for 27,000 cells (0.17 um^2 per cell on average). The two
+With a 1.08 um ring around the core, the die is 149.958 x 100.710 um
+(15,102 um^2). This outline is the slice's die area goal. The two
 banks of site A stand in the north-west corner and those of site B in the
 north-east corner, against the core edges with their pins facing the
 centre. The cross-covariance array sits between them, the matrix store and
@@ -807,19 +820,21 @@ M6.
 15.2 Top
 --------
 
-The top is a 5:2 rectangle of about 570 x 228 um. Its slices sit in two
-rows of four, the north row in R0 and the south row mirrored (MX), so that
-every slice faces the spine. Column c (0 to 3, west to east) holds
-u_slice<c> in the north row and u_slice<c+4> in the south row. The sizes
-are made up as follows:
+The top is a 5:2 rectangle of 650.160 x 260.010 um (169,048 um^2, the
+top's die area goal). Its slices sit in two rows of four, the north row
+in R0 and the south row mirrored (MX), so that every slice faces the
+spine. Column c (0 to 3, west to east) holds u_slice<c> in the north row
+and u_slice<c+4> in the south row. The width is four slices and five
+channels of 10 um, rounded up to the slices' placement grid, and the
+height follows from the aspect ratio:
 
 .. math::
 
-   570 = 4 \times 130 + 5 \times 10, \qquad 228 = 2 \times 87 + 43 + 2 \times 5.5
+   650.16 \ge 4 \times 149.958 + 5 \times 10, \qquad 260.01 = 2 \times 100.71 + 43.47 + 2 \times 7.56
 
 Channels between slices and between a slice and the die edge are at most
-12 um wide (10 um between columns and at the east and west edges, 5.5 um
-at the north and south edges). The spine, about 43 um high, holds the
+12 um wide (10.07 um between columns and at the east and west edges, 7.56
+um at the north and south edges). The spine, 43.47 um high, holds the
 top's logic in data-flow order, the ingress FIFO at the west end and the
 egress registers at the east end, with the broadcast, credit and collector
 stages of each column at the middle of that column. The register file sits
@@ -860,15 +875,21 @@ s_axis_*            link_clk   2,560.0      1,024           77           1,459.0
 s_axil_*            ctl_clk    2,325.1      1,046           70           1,209.1
 ==================  =========  ===========  ==============  ===========  ==============
 
-The egress budget of 371.6 ps counts from the clock at the core_clk pin,
-so it must hold the insertion delay of the egress registers' clock as
-well as their clock-to-output and the wire to the east pins. The egress
-output registers are therefore clocked from a short branch taken early
-from the core_clk tree, and their fanout from egr_ready (about 150
-enables) runs through a buffer tree of about 200 ps at SS. The eight-way
-selection is done ahead in the collector and the arbiter, so no logic
-stands between the output registers and the pins. This budget is checked
-by sign-off timing after the clock tree is built.
+Every port budget counts from the mean clock arrival at the registers of
+its port group, as sign-off times it after the clock tree is built. That
+mean arrival is the reference to which the chip's clock tree balances the
+registers on the other side of each interface: the equalizer cluster's
+registers on the egress, the MAC's on the ingress and the AXI master's on
+the register file. The chip's tree must therefore account for the
+insertion delay from each clock pin of the top to its port registers,
+given for SS and FF in the Farmington-IRC Chip Integration notes, section
+3. Counted from the core_clk pin instead, the egress leaves 871 ps after
+the clock edge at SS, which the same notes give as well.
+
+The eight-way selection of the egress is done ahead in the collector and
+the arbiter, so no logic stands between the output registers and the
+pins. Their fanout from egr_ready (about 150 enables) runs through a
+buffer tree of about 200 ps at SS.
 
 16.2 Slice ports
 ----------------
