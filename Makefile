@@ -13,7 +13,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .PHONY: all doc-images synth synth-slice synth-top cmul-counts macros unit bench test ci \
-        check-withdrawn check-withdrawn-selftest equiv-slice equiv-placed-slice equiv-freeze \
+        check-withdrawn check-withdrawn-selftest check-withdrawn-layout equiv-slice equiv-placed-slice equiv-freeze \
         early-slice early-top clean FORCE
 
 # ----------------------------------------------------------------------------
@@ -201,6 +201,18 @@ NETLISTS = $(SLICE_SYNTH)/irc_slice.v $(TOP_SYNTH)/irc_top.v \
 check-withdrawn: $(SLICE_SYNTH)/irc_slice.v $(TOP_SYNTH)/irc_top.v
 	$(PYTHON) scripts/check_withdrawn_macro.py $(NETLISTS)
 
+# Every netlist that the flow writes for a signed-off layout, each required:
+# synthesis, placement, the routed design and the ECO's result.
+LAYOUT_NETLISTS = $(foreach level,irc_slice irc_top,$(BUILD)/$(level)/synth/$(level).v \
+                    $(call results,$(level))/3_place.v $(call results,$(level))/6_final.v \
+                    $(call eco_results,$(level))/6_final.v)
+
+check-withdrawn-layout:
+	@for netlist in $(LAYOUT_NETLISTS); do \
+	  test -f $$netlist || { echo "check-withdrawn-layout: $$netlist is missing"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_withdrawn_macro.py $(LAYOUT_NETLISTS)
+
 # The check must fail on a netlist that holds the withdrawn shape.
 check-withdrawn-selftest:
 	@if $(PYTHON) scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro.v; then \
@@ -278,8 +290,8 @@ SLICE_FINAL_NETLIST := $(call eco_results,irc_slice)/6_final.v
 TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
-SIGNOFF_BUILD := synth-slice irc_slice-final irc_slice-views synth-top irc_top-final irc_top-bumps bump-sources
-SIGNOFF_STEPS := signoff-run-slice signoff-run-top signoff-own signoff-scripts check-withdrawn check-floorplan
+SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps bump-sources
+SIGNOFF_STEPS := signoff-run-slice signoff-run-top signoff-own signoff-scripts check-withdrawn-layout check-floorplan
 OWN_STEPS     := check-targets xcheck scan-slice scan-top flat-timing
 
 define run_steps
@@ -303,11 +315,15 @@ signoff:
 signoff-own:
 	$(call run_steps,$(OWN_STEPS))
 
+# Each whole run writes its figures to runs/signoff.csv; a release run adds
+# --release to SIGNOFF_FLAGS.
+SIGNOFF_FLAGS ?= --record
+
 signoff-run-slice:
-	$(SIGNOFF) run signoff/irc_slice.toml
+	$(SIGNOFF) run signoff/irc_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/irc_top.toml
+	$(SIGNOFF) run signoff/irc_top.toml $(SIGNOFF_FLAGS)
 
 own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest check-floorplan-selftest
 
@@ -476,3 +492,52 @@ doc/images/irc_slice.png: $(BUILD)/irc_slice/irc_slice_final.png
 
 doc/images/irc_top.png: $(BUILD)/irc_top/irc_top_final.png
 	convert $< -resize 800x -colors 256 $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of both levels with their manifests, each level's two netlists
+# checked for the withdrawn macro before its manifest is written, then the
+# read-back of every mode and corner. The views' rules are in flow/flow.mk.
+.PHONY: handoff handoff-check handoff-check-selftest handoff-broken
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/manifest.csv)
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/timing_check.txt)
+	@cat $^
+
+handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+define handoff_level
+$(HANDOFF_DIR)/$(1)/manifest.csv: $(call handoff_views,$(1)) scripts/handoff_manifest.py
+	$(PYTHON) scripts/check_withdrawn_macro.py $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v
+	$(PYTHON) scripts/handoff_manifest.py --records $(call handoff_logs,$(1)) --out $$@ $(call handoff_views,$(1))
+
+$(HANDOFF_DIR)/$(1)/timing_check.txt: $(foreach pair,$(handoff_pairs),$(call handoff_logs,$(1))/readback_$(pair).txt) \
+                                      scripts/handoff_timing_table.py
+	$(PYTHON) scripts/handoff_timing_table.py --level $(1) --out $$@ $(foreach pair,$(handoff_pairs), \
+	  $(call handoff_logs,$(1))/reference_$(pair).txt $(call handoff_logs,$(1))/readback_$(pair).txt)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The read-back must fail on the slice's constraints with one input delay
+# 1000 ps later.
+handoff-check-selftest: $(HANDOFF_DIR)/irc_slice/timing_check.txt
+	@mkdir -p $(HANDOFF_DIR)/selftest
+	@awk '!done && /^set_input_delay/ && / -max / { $$2 = sprintf("%.4f", $$2 + 1000); done = 1 } { print }' \
+	  $(HANDOFF_DIR)/irc_slice/irc_slice_func_SS.sdc > $(HANDOFF_DIR)/selftest/irc_slice_func_SS.sdc
+	@diff $(HANDOFF_DIR)/irc_slice/irc_slice_func_SS.sdc $(HANDOFF_DIR)/selftest/irc_slice_func_SS.sdc | grep "^>" || true
+	@if $(MAKE) --no-print-directory handoff-broken > $(HANDOFF_DIR)/selftest/selftest.log 2>&1; then \
+	  echo "the read-back passed constraints with one input delay 1000 ps later"; exit 1; \
+	else \
+	  grep "FAIL" $(HANDOFF_DIR)/selftest/selftest.log; \
+	  echo "the read-back fails on constraints with one input delay 1000 ps later, as it should"; \
+	fi
+
+handoff-broken:
+	$(call handoff_readback,irc_slice,func,SS,$(HANDOFF_DIR)/selftest/irc_slice_func_SS.sdc,$(HANDOFF_DIR)/selftest/readback_func_SS.txt)
+	$(PYTHON) scripts/handoff_timing_table.py --level irc_slice --out $(HANDOFF_DIR)/selftest/timing_check.txt \
+	  $(call handoff_logs,irc_slice)/reference_func_SS.txt $(HANDOFF_DIR)/selftest/readback_func_SS.txt

@@ -275,6 +275,163 @@ clocks-selftest: $(call results,irc_slice)/3_place.odb
 	fi
 
 # -----------------------------------------------------------------------------
+# Clock arrival at the port registers
+# -----------------------------------------------------------------------------
+
+# One session a corner on the final database. The ECO results have no rule of
+# their own, so this never starts a layout stage, and LEVEL-final must have
+# run first.
+PORT_CLOCK_CORNERS := slow fast
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-port-clocks)
+
+define port_clock_rules
+$(BUILD)/$(1)/final/port_clocks_%.txt: $(call eco_results,$(1))/6_final.odb $(call eco_results,$(1))/6_final.spef \
+                                       $(FLOW_DIR)/scripts/port_clocks.tcl $(FLOW_DIR)/scripts/clock_arrival.tcl
+	mkdir -p $$(@D)
+	rm -f $$@
+	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/port_clocks.tcl RUN_LOG_NAME_STEM=6_port_clocks_$$* \
+	  STAGE=6_final FLOW_VARIANT=eco CORNERS=$$* PORT_CLOCKS_FILE=$$@
+	test -s $$@
+
+$(1)-port-clocks: $(foreach corner,$(PORT_CLOCK_CORNERS),$(BUILD)/$(1)/final/port_clocks_$(corner).txt)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call port_clock_rules,$(level))))
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The views come from the final databases and the sign-off runs alone. No rule
+# here names a layout result as a prerequisite, so the hand-off never starts a
+# stage, and a missing input stops it at once.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_RUNS    ?= $(BUILD)/signoff
+HANDOFF_MODES   := func scan
+HANDOFF_CORNERS := SS TT FF
+corner_role_SS  := slow
+corner_role_TT  := typical
+corner_role_FF  := fast
+
+handoff_blocks_irc_slice :=
+handoff_blocks_irc_top   := irc_slice
+
+handoff_logs   = $(HANDOFF_DIR)/logs/$(1)
+handoff_inputs = $(addprefix $(call eco_results,$(1))/6_final.,odb def v spef sdc gds) \
+                 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds $(HANDOFF_RUNS)/$(1)/layout/final.def \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(1)/parasitics/$(corner).spef) \
+                 $(foreach block,$(handoff_blocks_$(1)),$(foreach corner,$(HANDOFF_CORNERS), \
+                   $(BUILD)/$(block)/abstract/$(block)_$(corner_role_$(corner)).lib))
+handoff_views  = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
+
+# A session on the final database, with its log and objects in the hand-off
+# folder: $(call handoff_run,LEVEL,NAME[,LOG DIR])
+handoff_run = $(call orfs,$(1)) run FLOW_VARIANT=eco STAGE=6_final RUN_LOG_NAME_STEM=$(2) \
+                LOG_DIR=$(or $(3),$(call handoff_logs,$(1))) OBJECTS_DIR=$(HANDOFF_DIR)/objects/$(1)/$(2) \
+                REPORTS_DIR=$(HANDOFF_DIR)/objects/$(1)/$(2)
+
+# What made a hand-off file, for the manifest: $(call handoff_record,LEVEL,FILE,RUN)
+handoff_record = printf '%s\t%s\t%s\n' '$(2)' '$(3)' "$$(git -C $(PROJECT) describe --always --dirty)" \
+                   > $(call handoff_logs,$(1))/$(notdir $(2)).run
+
+# $(call handoff_readback,LEVEL,MODE,CORNER,SDC,FIGURES)
+handoff_readback = $(call handoff_run,$(1),$(basename $(notdir $(5))),$(dir $(5))) \
+                     RUN_SCRIPT=$(FLOW_DIR)/scripts/readback_timing.tcl READBACK_CORNER=$(3) READBACK_NAME="$(2) $(3)" \
+                     READBACK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v READBACK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+                     READBACK_SDC=$(4) READBACK_FIGURES=$(5) \
+                     READBACK_BLOCK_LIBS="$(foreach block,$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_$(3).lib)"
+
+# The written constraints must stand alone: nothing sourced, nothing of the
+# sign-off installation, no environment variable and none of its helpers.
+define standalone_sdc
+	test -s $(1)
+	@if grep -nE '^[[:space:]]*source[[:space:]]|/opt/signoff|env\(|getenv|clock_arrival' $(1); then \
+	  echo "handoff: $(1) does not stand alone"; exit 1; \
+	fi
+endef
+
+# Sizes and dates of the final files, rewritten only when they change
+$(HANDOFF_DIR)/logs/%/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@for file in $(call handoff_inputs,$*); do \
+	  test -s $$file || { echo "handoff: $$file is missing; the views are made from a finished make signoff"; exit 1; }; \
+	done
+	@sha256sum $(call handoff_inputs,$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define handoff_rules
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call handoff_logs,$(1))/inputs.txt
+	mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final/$(1).gds $$@
+	$$(call handoff_record,$(1),$$@,copy of $(BUILD)/$(1)/final/$(1).gds)
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(call handoff_logs,$(1))/inputs.txt
+	mkdir -p $$(@D)
+	cp $(call eco_results,$(1))/6_final.v $$@
+	$$(call handoff_record,$(1),$$@,copy of $(call eco_results,$(1))/6_final.v)
+
+$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(call handoff_logs,$(1))/inputs.txt $(FLOW_DIR)/scripts/write_pg_netlist.tcl
+	mkdir -p $$(@D)
+	$(call handoff_run,$(1),pg_netlist) RUN_SCRIPT=$(FLOW_DIR)/scripts/write_pg_netlist.tcl NETLIST_FILE=$$@
+	$$(call handoff_record,$(1),$$@,logs/$(1)/pg_netlist.log)
+
+# One session a corner, as for the slice's views of the top; the slow one
+# also writes the LEF.
+$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_logs,$(1))/inputs.txt $(FLOW_DIR)/scripts/write_abstract.tcl
+	mkdir -p $$(@D)
+	$(call handoff_run,$(1),liberty_$$*) RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
+	  CORNERS=$$(corner_role_$$*) ABSTRACT_DIR=$$(@D)
+	mv $$(@D)/$(1)_$$(corner_role_$$*).lib $$@
+	$$(call handoff_record,$(1),$$@,logs/$(1)/liberty_$$*.log)
+	$$(if $$(filter SS,$$*),$$(call handoff_record,$(1),$$(@D)/$(1).lef,logs/$(1)/liberty_$$*.log))
+
+$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
+	@test -s $$@ || { echo "handoff: the SS session wrote no $$@"; exit 1; }
+
+# The sign-off run's extraction is taken only where that run extracted this
+# very layout, by the placement and wiring of the DEFs.
+$(call handoff_logs,$(1))/layout.md5: $(call handoff_logs,$(1))/inputs.txt
+	layout=$$$$($(call def_layout,$(call eco_results,$(1))/6_final.def)); \
+	for def in $(BUILD)/$(1)/final/$(1).def $(HANDOFF_RUNS)/$(1)/layout/final.def; do \
+	  [ "$$$$($(call def_layout,$$$$def))" = "$$$$layout" ] \
+	    || { echo "handoff: $$$$def is not the layout of $(call eco_results,$(1))/6_final.def"; exit 1; }; \
+	done; \
+	echo "$$$$layout" > $$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_logs,$(1))/layout.md5
+	mkdir -p $$(@D)
+	cp $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef $$@
+	$$(call handoff_record,$(1),$$@,copy of $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef)
+endef
+
+# The sign-off constraints of a mode, written out resolved together with the
+# reference slack of the final database, then the hand-off views timed alone.
+# Each corner has its own file: the port budgets refer to the register whose
+# clock arrival is nearest the mean at the corner loaded, and that register
+# differs from corner to corner.
+define handoff_mode_rules
+$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(PROJECT)/constraints/$(1).$(2).sdc \
+                                        $(FLOW_DIR)/scripts/write_mode_sdc.tcl $(FLOW_DIR)/scripts/handoff_figures.tcl
+	$(call handoff_run,$(1),sdc_$(2)_$(3)) RUN_SCRIPT=$(FLOW_DIR)/scripts/write_mode_sdc.tcl \
+	  CORNERS=$(corner_role_$(3)) MODE_NAME="$(2) $(3)" MODE_SDC=$(PROJECT)/constraints/$(1).$(2).sdc \
+	  MODE_SPEF=$$< MODE_SDC_OUT=$$@ MODE_FIGURES=$(call handoff_logs,$(1))/reference_$(2)_$(3).txt
+	$$(call standalone_sdc,$$@)
+	$$(call handoff_record,$(1),$$@,logs/$(1)/sdc_$(2)_$(3).log)
+
+$(call handoff_logs,$(1))/readback_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+    $(foreach block,$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_$(3).lib) \
+    $(FLOW_DIR)/scripts/readback_timing.tcl
+	$(call handoff_readback,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(call handoff_logs,$(1))/readback_$(2)_$(3).txt)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_mode_rules,$(level),$(mode),$(corner))))))
+
+# -----------------------------------------------------------------------------
 # CI: the slice through global placement
 # -----------------------------------------------------------------------------
 
