@@ -12,7 +12,7 @@ include tools/tools.mk
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all doc-images synth synth-slice synth-top cmul-counts macros unit bench test ci \
+.PHONY: all doc-images synth synth-slice synth-top cmul-counts macros unit bench bench-ports test ci \
         check-withdrawn check-withdrawn-selftest check-withdrawn-layout equiv-slice equiv-placed-slice equiv-freeze \
         early-slice early-top clean FORCE
 
@@ -153,6 +153,41 @@ equiv-freeze: $(SLICE_SYNTH)/irc_slice.v
 	$(call equivalence,irc_slice,$(SLICE_SYNTH)/irc_slice.words.v,$(FREEZE_DIR)/synth/irc_slice.v,$(FREEZE_DIR)/synth/stages,core_clk,$(FREEZE_DIR)/equiv)
 
 # ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Slice mutant 95 (bcast_hold_q resets to 1) is drawn afresh from the current
+# RTL and proved equivalent by Yosys and ABC. ABC exits with 0 whatever its
+# verdict, so both result lines are looked for in the log.
+.PHONY: mutant-proofs mutant-proofs-selftest
+
+MUTANT_BUILD ?= $(BUILD)/mutants/m95
+MUTANT_PROOF := PYTHON=$(PYTHON) tests/mutants/m95/prove.sh
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_BUILD)
+	@$(MUTANT_PROOF) $(MUTANT_BUILD) "bcast_hold_q  <= 1'b0;" "bcast_hold_q  <= 1'b1;" \
+	  > $(MUTANT_BUILD)/prove.log 2>&1 || { tail -n 20 $(MUTANT_BUILD)/prove.log; exit 1; }
+	@grep -E "asserted|Networks are" $(MUTANT_BUILD)/prove.log || true
+	@grep -q "No output asserted in 4 frames" $(MUTANT_BUILD)/prove.log && \
+	 grep -q "Networks are equivalent" $(MUTANT_BUILD)/prove.log || \
+	 { echo "mutant 95 was not proved equivalent, see $(MUTANT_BUILD)/prove.log"; exit 1; }
+
+# The proof must find a counterexample for a slice whose cred_paired resets
+# to 1. A build that stops early fails the test as well.
+mutant-proofs-selftest:
+	@mkdir -p $(MUTANT_BUILD)/control
+	@$(MUTANT_PROOF) $(MUTANT_BUILD)/control "cred_paired    <= 1'b0;" "cred_paired    <= 1'b1;" \
+	  > $(MUTANT_BUILD)/control/prove.log 2>&1 || { tail -n 20 $(MUTANT_BUILD)/control/prove.log; exit 1; }
+	@grep -E "asserted|Networks are" $(MUTANT_BUILD)/control/prove.log || true
+	@if grep -q "Networks are equivalent" $(MUTANT_BUILD)/control/prove.log; then \
+	  echo "the mutant proof passed a slice whose cred_paired resets to 1"; exit 1; \
+	fi
+	@grep -q "was asserted in frame" $(MUTANT_BUILD)/control/prove.log || \
+	 { echo "the mutant proof gave no counterexample, see $(MUTANT_BUILD)/control/prove.log"; exit 1; }
+	@echo "the mutant proof fails on a slice whose cred_paired resets to 1, as it should"
+
+# ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
 
@@ -189,7 +224,16 @@ bench: $(DESIGN_TOP) $(addprefix bench-,$(BENCH_RUNS))
 bench-%: $(DESIGN_TOP) $(CELL_MODELS) FORCE
 	$(call bench_run,$(call design_value,b["top"]),$(CELL_MODELS) $(BENCH_FILES),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(BUILD)/tests/bench/run$*.log)
 
-test: unit bench
+# The same runs around a wrapper that also checks slice ports, which the
+# sign-off bench may not reach.
+PORT_BENCH := tests/ports/irc_tb_ports.sv
+
+bench-ports: $(DESIGN_TOP) $(addprefix bench-ports-,$(BENCH_RUNS))
+
+bench-ports-%: $(DESIGN_TOP) $(CELL_MODELS) FORCE
+	$(call bench_run,irc_tb_ports,$(CELL_MODELS) $(BENCH_FILES) $(PORT_BENCH),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(BUILD)/tests/ports/run$*.log)
+
+test: unit bench bench-ports
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -252,7 +296,7 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice unit synth flow-ci equiv-placed-slice early-slice early-top \
+CI_STEPS := quick-top quick-slice unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
             check-withdrawn check-withdrawn-selftest
 
 ci:
