@@ -59,6 +59,46 @@ the two in phase. Inside the block the ctl_clk tree is balanced against
 the core_clk insertion at the registers that cross between the two. In
 scan mode all three pins carry the 100 MHz shift clock.
 
+Every port budget of the top counts from the mean clock arrival at the
+registers of its port group (Farmington-IRC Specification, section 16.1).
+That mean is the reference to which the chip's clock tree must balance the
+registers on the other side of each interface: the equalizer cluster's on
+the egress, the MAC's on the ingress and the AXI master's on the register
+file. The chip's tree must therefore allow for the insertion delay from
+each clock pin to the port registers, which the following table gives for
+the final layout (run R07, make irc_top-port-clocks). First registers are
+those that an input port reaches, last registers those that drive an
+output port.
+
+=========  =========================  =========  =====================  =====================
+Clock      Port registers             Registers  SS min / mean / max    FF min / mean / max
+                                                 (ps)                   (ps)
+=========  =========================  =========  =====================  =====================
+core_clk   first (egr_ready)          153        502.0 / 503.4 / 505.3  270.1 / 271.5 / 272.8
+core_clk   last (egr_*)               150        502.0 / 503.4 / 505.3  270.3 / 271.5 / 272.8
+ctl_clk    first (s_axil_*)           86         524.2 / 525.2 / 526.5  285.0 / 285.9 / 287.1
+ctl_clk    last (s_axil_*)            41         524.7 / 525.5 / 526.5  285.4 / 286.2 / 287.1
+link_clk   first (s_axis_*)           2,328      185.2 / 187.2 / 189.0  97.9 / 100.6 / 103.4
+link_clk   last (s_axis_tready)       10         186.7 / 187.1 / 187.6  99.9 / 100.6 / 101.6
+=========  =========================  =========  =====================  =====================
+
+Counted from the clock pin, the latest output of each clock leaves as the
+following table gives. The egress figure holds the insertion delay of the
+egress registers, their clock-to-output and the wire to the east pins.
+
+=========  ==================  ===========  ===========
+Clock      Latest output       SS (ps)      FF (ps)
+=========  ==================  ===========  ===========
+core_clk   egr_data[19]        808.9        422.0
+ctl_clk    s_axil_rdata[29]    887.3        464.4
+link_clk   s_axis_tready       700.3        352.1
+=========  ==================  ===========  ===========
+
+Inside the slice, the core_clk insertion at the port registers is 275.1 /
+280.2 / 283.6 ps at SS and 149.5 / 152.9 / 155.1 ps at FF for the first
+registers, and 277.8 / 280.8 / 283.0 ps and 151.2 / 153.1 / 154.2 ps for
+the last (make irc_slice-port-clocks).
+
 
 4 Resets
 ========

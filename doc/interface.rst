@@ -315,7 +315,10 @@ slice returns one credit for every slot that it frees, after the slot's
 last word has been read, or at once for a slot dropped by age or order.
 It returns at most one credit per site and cycle, so cred_free can stay
 high for several cycles. cred_paired is high while the slice holds a pair
-that has not been read in full into its joint load unit.
+that has not been read in full into its joint load unit. When the last
+pair held is freed, cred_paired falls in the first cycle in which cred_free
+can return that pair's credits, never earlier (Farmington-IRC
+Specification, section 9.4).
 
 
 8 Concurrent Requests

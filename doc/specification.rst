@@ -576,6 +576,21 @@ following cycles. The credit loop passes one broadcast stage per column on
 the way out and one credit stage per column on the way back, and the 79
 cycles of the age limit cover it.
 
+The slice's cred_paired output is high while the slice holds a pair that
+its pair stream has not read in full. When the last word of a pair is read
+from the site buffers in cycle t, the pair's two slots are freed at the
+end of cycle t+1, and the first cycle in which cred_free can return their
+credits, one per site, is t+3. If the slice holds no other pair,
+cred_paired falls in cycle t+3, never earlier. Outside reset both bits of
+cred_free are therefore high in every cycle in which cred_paired falls.
+
+The credit stages delay cred_paired and cred_free alike, so the header
+decode sees cred_paired fall in the cycle in which the pair's credit
+reaches it, and its hold ends with its stall. An earlier fall is not safe.
+It would end the hold while the decode still waits for a credit of a busy
+slice, and the arrival clock of every slice would run for those cycles,
+against the rule of section 9.3.
+
 
 10 Configuration and Counters
 =============================
@@ -883,8 +898,9 @@ registers on the egress, the MAC's on the ingress and the AXI master's on
 the register file. The chip's tree must therefore account for the
 insertion delay from each clock pin of the top to its port registers,
 given for SS and FF in the Farmington-IRC Chip Integration notes, section
-3. Counted from the core_clk pin instead, the egress leaves 871 ps after
-the clock edge at SS, which the same notes give as well.
+3. Counted from the core_clk pin instead, the egress leaves 808.9 ps after
+the clock edge at SS in the final layout, which the same notes give as
+well.
 
 The eight-way selection of the egress is done ahead in the collector and
 the arbiter, so no logic stands between the output registers and the
@@ -947,8 +963,10 @@ rebanked, two 128x64 macros per site         277 to 284    284 to 291   measured
 The rebanked figures were measured in the testbench's latency run, seeds
 1 to 4, each with its own phase of link_clk against core_clk, and each of
 32 pairs sent one at a time, four to every slice, with site A last in two
-of them and site B last in the other two. Seeds 1, 2 and 4 gave 277 to
-283 and 284 to 290 cycles, and seed 3 gave 277 to 284 and 284 to 291.
+of them and site B last in the other two. Seeds 1 and 2 gave 277 to 283
+and 284 to 290 cycles, and seeds 3 and 4 gave 277 to 284 and 284 to 291.
+The testbench's checks of the measured range were written at commit
+9a5917b.
 
 The original figures are derived from the measured ones, not simulated.
 A single 256x64 macro is 64 bits wide, so it needs two write cycles for
@@ -967,9 +985,9 @@ design, and k = 3 is the index of the record's last broadcast beat.
 =====================================================  ================
 Part                                                   Cycles
 =====================================================  ================
-ingress crossing, to the header decode                 2 to 3
+ingress crossing, to the header decode                 3
 header decode and broadcast, to the slice port         h + 1 + c + k
-slice port, last beat to the first pair word           9
+slice port, last beat to the first pair word           9 to 10
 pair stream                                            8
 joint load, to the last entry into the engine          about 61
 LDL engine, last entry to done                         180
@@ -979,14 +997,23 @@ res_pending to egr_valid                               17 - 3c
 
 The last part is the 4 - c collector stages that bring res_pending to the
 arbiter, the round trip of 10 - 2c cycles (section 11), and one cycle each
-for the output FIFO, the skid buffer and the output registers. With h = 0
-the parts add up to 282 - 2c to 283 - 2c cycles. The four runs measured
-283 - 2c in 122 of their 128 pairs and 284 - 2c in the other six, one
-cycle more than the sum at both ends of the range. That cycle has not
-been traced to a part. The front end's figure is the only one given
+for the output FIFO, the skid buffer and the output registers.
+
+The ingress crossing is counted from the core_clk edge before the
+link_clk edge that takes the last beat. Its three cycles are the two flops
+of the write pointer synchronizer and the cycle in which the header decode
+sends beat 0 to the first broadcast stage, so in simulation the phase of
+link_clk does not change the count. The slice port part takes ten cycles
+when the two records of the pair leave the header decode back to back,
+four cycles apart. The later record's last beat then reaches the aligner
+in the cycle in which the examine stage acts on the earlier record, and
+its queue append waits one cycle. With h = 0 the parts add up to
+283 - 2c to 284 - 2c cycles. The four runs measured 283 - 2c in 122 of
+their 128 pairs and 284 - 2c in the other six, whose records left the
+header decode back to back. The front end's figure is the only one given
 approximately.
 
 Each column further east is two cycles faster, because its records pass
 c more broadcast stages while its result takes 3c fewer cycles on the way
-out. The phase of link_clk against core_clk at the ingress crossing adds
-one cycle, and together they give the spread of seven cycles.
+out. The append wait adds one cycle, and together they give the spread of
+seven cycles.
