@@ -187,6 +187,25 @@ mutant-proofs-selftest:
 	 { echo "the mutant proof gave no counterexample, see $(MUTANT_BUILD)/control/prove.log"; exit 1; }
 	@echo "the mutant proof fails on a slice whose cred_paired resets to 1, as it should"
 
+# Slice mutant 90 (the joint load's first-word test stuck at 1) and top mutant
+# 99 (the engine's half context loaded while idle), each drawn afresh from the
+# current RTL. Each script exits 0 only on a proof.
+.PHONY: mutant-proofs-90 mutant-proofs-99
+
+mutant-proofs-90:
+	@mkdir -p $(BUILD)/mutants/m90
+	tests/mutants/m90/prove.sh $(BUILD)/mutants/m90 "if (pair_valid && pair_index == 3'd0) begin" \
+	  "if (pair_valid && 1'b1) begin" > $(BUILD)/mutants/m90/prove.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/mutants/m90/prove.log; exit 1; }
+	@tail -n 1 $(BUILD)/mutants/m90/prove.log
+
+mutant-proofs-99:
+	@mkdir -p $(BUILD)/mutants/m99
+	PYTHON=$(PYTHON) tests/mutants/m99/prove.sh $(BUILD)/mutants/m99 "        if (start) begin" \
+	  "        if (1'b1) begin" > $(BUILD)/mutants/m99/prove.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/mutants/m99/prove.log; exit 1; }
+	@tail -n 1 $(BUILD)/mutants/m99/prove.log
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -321,7 +340,7 @@ FORCE:
 # Project sign-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own signoff-run-slice signoff-run-top check-floorplan check-floorplan-selftest check-targets \
+.PHONY: signoff signoff-own signoff-run-slice signoff-run-top signoff-release check-floorplan check-floorplan-selftest check-targets \
         check-targets-selftest xcheck xcheck-selftest scan-shift scan-slice scan-top scan-selftest \
         flat-timing flat-timing-selftest own-selftest
 
@@ -359,15 +378,21 @@ signoff:
 signoff-own:
 	$(call run_steps,$(OWN_STEPS))
 
-# Each whole run writes its figures to runs/signoff.csv; a release run adds
-# --release to SIGNOFF_FLAGS.
+# Each whole run writes its figures to runs/signoff.csv. A release run
+# can't record, so signoff-release runs both levels again with the release
+# bars into folders of their own, once make signoff has passed.
 SIGNOFF_FLAGS ?= --record
+RELEASE_RUNS  ?= $(SIGNOFF_RUNS)/release
 
 signoff-run-slice:
 	$(SIGNOFF) run signoff/irc_slice.toml $(SIGNOFF_FLAGS)
 
 signoff-run-top:
 	$(SIGNOFF) run signoff/irc_top.toml $(SIGNOFF_FLAGS)
+
+signoff-release:
+	$(SIGNOFF) run signoff/irc_slice.toml --release --out $(RELEASE_RUNS)/irc_slice
+	$(SIGNOFF) run signoff/irc_top.toml --release --out $(RELEASE_RUNS)/irc_top
 
 own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest check-floorplan-selftest
 
