@@ -5,37 +5,68 @@ Farmington-IRC Chip Integration
 1 Block
 =======
 
-irc_top is delivered as a hard macro of about 570 x 228 um on ASAP7. It
-contains eight hardened irc_slice instances and 32 fakeram7_128x64
-macros. It routes signals on M1 to M7 and needs its supply from an M8 and
-M9 mesh above it. The ingress pins are on the west edge, the egress pins
-on the east edge, the AXI4-Lite pins with core_clk, ctl_clk and their
-resets on the north edge around its centre, and the scan pins on the south
-edge. Port functions and timing are given in the Farmington-IRC Interface
+irc_top is delivered as a hard macro on ASAP7. It contains eight hardened
+irc_slice instances in two rows of four on either side of a central spine
+that holds the top's own logic, and each slice contains four
+fakeram7_128x64 macros, 32 in all. The outlines of the two levels are
+given in the following table.
+
+=========  =================  ===========  =================
+Level      Die (um)           Area (um2)   Contains
+=========  =================  ===========  =================
+irc_slice  149.958 x 100.710  15,102.3     4 fakeram7_128x64
+irc_top    650.160 x 260.010  169,048.1    8 irc_slice
+=========  =================  ===========  =================
+
+irc_top routes its signals on M2 to M7 and carries its supply on an M8 and
+M9 mesh, whose M9 straps take the chip's supply bumps (section 5.3). The
+ingress pins are on the west edge, the egress pins on the east edge, the
+AXI4-Lite pins with core_clk, ctl_clk and their resets on the north edge
+around its centre, and the scan pins on the south edge (section 6). Port
+functions and timing are given in the Farmington-IRC Interface
 Specification and the Farmington-IRC Specification, section 16.
 
 
 2 Hand-off Views
 ================
 
-The views handed to chip integration are listed in the following table.
-They are built from a clean checkout of the repository.
+make handoff writes the views of both levels from the databases that
+make signoff leaves, into build/handoff/LEVEL/. They are listed in the
+following table.
 
-================  =======================================  ================================================
-View              Levels                                   Content
-================  =======================================  ================================================
-GDS               irc_slice, irc_top (slices merged)       final layout
-LEF               irc_slice, irc_top                       abstract with pins, blockages and supply pins
-Liberty           irc_slice, irc_top                       timing model per corner, slow (SS) and fast (FF)
-netlist           irc_slice, irc_top                       routed Verilog netlist with scan chains stitched
-SPEF              irc_slice, irc_top                       extracted parasitics per corner
-SDC               irc_slice, irc_top                       one file per mode, func and scan
-================  =======================================  ================================================
+=======================  ==================================  ================================================
+File                     View                                Content
+=======================  ==================================  ================================================
+LEVEL.gds                layout                              final GDS; the top's holds the eight slices
+LEVEL.lef                abstract                            pins, obstructions and supply pins
+LEVEL_SS.lib, _TT, _FF   timing model                        one corner each, written in a session of its own
+LEVEL.v                  netlist                             final netlist, scan chains stitched
+LEVEL.pg.v               netlist with supply pins            for LVS, with every physical cell
+LEVEL_SS.spef, _TT, _FF  parasitics                          sign-off's extraction of the same layout
+LEVEL_MODE_CORNER.sdc    constraints                         func and scan at SS, TT and FF, standing alone
+manifest.csv             manifest                            size, SHA-256 and the run that made each file
+timing_check.txt         read-back                           worst slacks of the views against the flow's
+=======================  ==================================  ================================================
 
-The Liberty views are written from constraints without the driving-cell
-lines, one corner per session, so that each view holds its own corner's
-arcs. The SRAM macro has a typical view only, so every timing figure that
-includes it is an estimate derated by 10%.
+The Liberty views are written from the final layout with the propagated
+clock and from constraints without a driving cell, so the clock insertion
+delay is inside their clock-to-output, setup and hold arcs and must not be
+added again. The SDC files need nothing else loaded. Their port delays
+count from the clock at the port, as numbers that already hold the mean
+clock arrival at the port registers of their corner, so there is one file
+for each mode and corner. The SPEF files are copied from the sign-off run
+only after its layout was found equal to the final one; sign-off uses one
+set of RC rules for all three corners, so the three files are equal.
+
+make handoff checks every view by reading the netlist, SPEF and SDC back
+alone, with the kit's Liberty of the corner and, at the top, the slice's
+views, and compares the worst setup and hold slack, and the worst slack
+of the input and output paths, with those of the final database under the
+original constraints in the layout tool's timer. Every mode and corner
+must agree within 1 ps (run R09: within 0.001 ps). That timer is not the
+sign-off command's, whose figures are the ones in the README. The supply
+netlist and the final netlist are checked for the withdrawn 256x64 macro
+before the manifest is written.
 
 
 3 Clocks
@@ -66,7 +97,7 @@ registers on the other side of each interface: the equalizer cluster's on
 the egress, the MAC's on the ingress and the AXI master's on the register
 file. The chip's tree must therefore allow for the insertion delay from
 each clock pin to the port registers, which the following table gives for
-the final layout (run R07, make irc_top-port-clocks). First registers are
+the final layout (run R09, make irc_top-port-clocks). First registers are
 those that an input port reaches, last registers those that drive an
 output port.
 
@@ -121,15 +152,350 @@ after both are released, s_axis_tready is low.
 5 Power
 =======
 
-The block has one supply (VDD) and one ground (VSS). The static IR-drop
-limit of 3% per rail is divided as 2% in the top and 1% in the slices, so
-the chip's grid must deliver the supply to the block's M9 mesh with no
-more drop than the chip's own share allows. Each of the 32 SRAM macros is
-counted at 3 mW at full activity, 96 mW in all. This is an estimate,
-because the macro has no characterized power.
+The block has one supply (VDD) at 0.70 V and one ground (VSS). Power and
+static drop are given at the typical corner (TT) in functional mode, with
+the activity of the testbench's workload run (test=workload, seed 1).
+That run is simulated without cell delays, so glitch power is not
+included. Sign-off splits the power by kind and by cell group, not by
+clock domain. The figures are those of run R09.
+
+5.1 Power per level
+-------------------
+
+The SRAM macro has no characterized power, so each macro is counted at
+the power of its Liberty view plus an estimate of 3 mW at full activity.
+The estimate lies outside the split by kind, in which it has a row of its
+own. The slice's power is given in the following table.
+
+.. Generated by scripts/integration_tables.py from:
+   build/signoff/irc_slice/report.json
+   build/irc_slice/final/irc_slice.def
+   signoff/irc_slice.toml
+   signoff/irc_slice.limits.toml
+
+The power of irc_slice on the run test=workload,seed=1 over 9,994 ns, mode
+func, corner TT, is split by kind and by group below.
+
+=====  =====================================  ==========  =========
+Split  Part                                   Power (mW)  Share (%)
+=====  =====================================  ==========  =========
+Kind   Internal                               17.35       51.2
+Kind   Switching                              4.03        11.9
+Kind   Leakage                                0.54        1.6
+Kind   fakeram7_128x64 estimate, 4 x 3.00 mW  12.00       35.4
+Group  Clock network                          2.96        8.7
+Group  Sequential                             6.38        18.8
+Group  Combinational                          2.79        8.2
+Group  Macros                                 21.78       64.2
+Total                                         33.91       100.0
+=====  =====================================  ==========  =========
+
+The top counts each slice at the power of the slice's own run. The top's
+power is given in the following table.
+
+.. Generated by scripts/integration_tables.py from:
+   build/signoff/irc_top/report.json
+   build/irc_top/final/irc_top.def
+   signoff/irc_top.toml
+   signoff/irc_top.limits.toml
+   signoff/irc_top.bumps.toml
+   build/signoff/irc_slice/report.json
+
+The power of irc_top on the run test=workload,seed=1 over 9,994 ns, mode
+func, corner TT, is split by kind and by group below.
+
+=====  ================================  ==========  =========
+Split  Part                              Power (mW)  Share (%)
+=====  ================================  ==========  =========
+Kind   Internal                          9.33        3.3
+Kind   Switching                         4.61        1.6
+Kind   Leakage                           0.07        <0.1
+Kind   irc_slice own runs, 8 x 33.91 mW  271.30      95.1
+Group  Clock network                     3.28        1.2
+Group  Sequential                        7.39        2.6
+Group  Combinational                     3.32        1.2
+Group  Macros                            271.30      95.1
+Total                                    285.30      100.0
+=====  ================================  ==========  =========
 
 
-6 Scan
+5.2 Static drop
+---------------
+
+The static IR-drop limit of 3% per rail (21 mV) is divided as 2% in the
+top and 1% in the slices. The slice's run feeds each rail at its M6 pin
+shapes as ideal sources. The top's run feeds each rail at the feed points
+of its supply bumps (section 5.3) and takes each slice's power at the
+slice's supply pins. The worst drop of each run is given in the following
+tables.
+
+.. Generated by scripts/integration_tables.py from:
+   build/signoff/irc_slice/report.json
+   build/signoff/irc_slice/ir/VDD.log
+   build/signoff/irc_slice/ir/VSS.log
+
+The worst static drop of each rail of irc_slice at the power of its
+workload run, with the supply at 0.70 V, is given below. The place is the
+instance and its point in um.
+
+====  =========  ========  =========  =========================================
+Rail  Drop (mV)  Drop (%)  Limit (%)  At
+====  =========  ========  =========  =========================================
+VDD   4.52       0.65      1          u_buffer_a.u_bank1.u_macro (9.44, 66.72)
+VSS   4.59       0.66      1          u_buffer_a.u_bank1.u_macro (9.44, 66.336)
+====  =========  ========  =========  =========================================
+
+.. Generated by scripts/integration_tables.py from:
+   build/signoff/irc_top/report.json
+   build/signoff/irc_top/ir/VDD.log
+   build/signoff/irc_top/ir/VSS.log
+   build/irc_top/final/irc_top.def
+   build/signoff/irc_slice/report.json
+   build/signoff/irc_top/ir/VDD.voltage.csv
+   build/signoff/irc_top/ir/VSS.voltage.csv
+
+The worst static drop of each rail of irc_top at the power of its workload
+run, with the supply at 0.70 V, is given below. The place is the instance
+and its point in um.
+
+====  =========  ========  =========  ==========================
+Rail  Drop (mV)  Drop (%)  Limit (%)  At
+====  =========  ========  =========  ==========================
+VDD   8.61       1.23      2          u_slice6 (405.027, 57.693)
+VSS   9.74       1.39      2          u_slice6 (405.027, 58.077)
+====  =========  ========  =========  ==========================
+
+The drop from the bumps to a slice's cells is the top's drop at the
+slice's supply pins plus the slice's drop in its own run, which is fed at
+its M6 pins. The top's drop at its own cells is given beside it. Figures
+are in mV, and the sum is also given in percent of 0.70 V.
+
+====  =========  =============  ==========  ===================  =======  ==========
+Rail  Top cells  Top at slices  Slice grid  Bump to slice cells  Sum (%)  Budget (%)
+====  =========  =============  ==========  ===================  =======  ==========
+VDD   2.28       8.61           4.52        13.13                1.88     3
+VSS   2.34       9.74           4.59        14.33                2.05     3
+====  =========  =============  ==========  ===================  =======  ==========
+
+The chip's grid must deliver the supply to the block's bumps with no more
+drop than the chip's own share allows.
+
+5.3 Supply bumps
+----------------
+
+The supply enters irc_top through 16 x 16 um bumps on its M9 straps, in
+a staggered pattern that both rails share. The pattern is given in the
+following table.
+
+.. Generated by scripts/integration_tables.py from:
+   signoff/irc_top.bumps.toml
+   build/irc_top/final/bumps.toml
+
+The supply bumps of irc_top are given below. Both rails share the rows,
+and coordinates are in um from the die's lower left corner.
+
+===============================  ==========================  ==========================
+Item                             VDD                         VSS
+===============================  ==========================  ==========================
+Pads                             180                         180
+Pad size (um)                    16.0 x 16.0                 16.0 x 16.0
+Feed points per pad              4 on M9, 4.0 um apart in y  4 on M9, 4.0 um apart in y
+Rows                             12                          12
+Row pitch, y (um)                21.6                        21.6
+Pads per row                     15                          15
+Pitch along a row, x (um)        43.2                        43.2
+Shift of alternate rows, x (um)  21.6                        21.6
+First pad centre, x and y (um)   7.680, 11.205               25.680, 11.205
+Offset from VDD, x and y (um)    reference                   +18.0, 0.0
+===============================  ==========================  ==========================
+
+The chip's supply bumps must land on these sites, because the drop
+figures of section 5.2 are computed for them.
+
+
+6 Pins
+======
+
+The signal pins of irc_top lie near the centre of each edge, one interface
+to an edge. The tables of this section and the next were generated from
+the final DEFs of run R09. The north edge holds its pins on M7 and the south edge on M5,
+and the east and west edges spread their buses over M4 and M6. The supply
+pins are the M9 straps (section 7). The pins of each edge are listed in
+the following tables, grouped by bus, with the centres of the first and
+last pin of each group.
+
+.. Generated by scripts/integration_tables.py from:
+   build/irc_top/final/irc_top.def
+
+The north edge of irc_top (650.160 x 260.010 um) holds 110 signal pins.
+Positions are pin centres in um, from the west edge.
+
+===================  ===  =====  =======  =======  =====
+Pins                 Dir  Layer  First    Last     Count
+===================  ===  =====  =======  =======  =====
+core_rst_n           in   M7     318.160  318.160  1
+ctl_clk              in   M7     318.288  318.288  1
+ctl_rst_n            in   M7     318.416  318.416  1
+s_axil_araddr[11:0]  in   M7     318.544  319.952  12
+s_axil_arready       out  M7     320.080  320.080  1
+s_axil_arvalid       in   M7     320.208  320.208  1
+s_axil_awaddr[11:0]  in   M7     320.336  321.744  12
+s_axil_awready       out  M7     321.872  321.872  1
+s_axil_awvalid       in   M7     322.000  322.000  1
+s_axil_bready        in   M7     322.128  322.128  1
+s_axil_bresp[1:0]    out  M7     322.256  322.384  2
+s_axil_bvalid        out  M7     322.512  322.512  1
+s_axil_rdata[31:0]   out  M7     322.640  326.736  32
+core_clk             in   M7     325.072  325.072  1
+s_axil_rready        in   M7     326.864  326.864  1
+s_axil_rresp[1:0]    out  M7     326.992  327.120  2
+s_axil_rvalid        out  M7     327.248  327.248  1
+s_axil_wdata[31:0]   in   M7     327.376  331.344  32
+s_axil_wready        out  M7     331.472  331.472  1
+s_axil_wstrb[3:0]    in   M7     331.600  331.984  4
+s_axil_wvalid        in   M7     332.112  332.112  1
+===================  ===  =====  =======  =======  =====
+
+The south edge of irc_top (650.160 x 260.010 um) holds 22 signal pins.
+Positions are pin centres in um, from the west edge.
+
+=============  ===  =====  =======  =======  =====
+Pins           Dir  Layer  First    Last     Count
+=============  ===  =====  =======  =======  =====
+scan_in[9:0]   in   M5     305.100  344.844  10
+scan_out[9:0]  out  M5     305.292  345.036  10
+test_mode      in   M5     305.676  305.676  1
+scan_en        in   M5     313.068  313.068  1
+=============  ===  =====  =======  =======  =====
+
+The east edge of irc_top (650.160 x 260.010 um) holds 151 signal pins.
+Positions are pin centres in um, from the south edge.
+
+===============  ===  ======  =======  =======  =====
+Pins             Dir  Layer   First    Last     Count
+===============  ===  ======  =======  =======  =====
+egr_data[127:0]  out  M4, M6  111.760  147.660  128
+egr_tag[19:0]    out  M4, M6  127.116  134.928  20
+egr_valid        out  M4      127.980  127.980  1
+egr_ready        in   M4      128.268  128.268  1
+egr_last         out  M4      128.460  128.460  1
+===============  ===  ======  =======  =======  =====
+
+The west edge of irc_top (650.160 x 260.010 um) holds 294 signal pins.
+Positions are pin centres in um, from the south edge.
+
+===================  ===  ======  =======  =======  =====
+Pins                 Dir  Layer   First    Last     Count
+===================  ===  ======  =======  =======  =====
+s_axis_tdata[255:0]  in   M4, M6  111.852  148.236  256
+link_rst_n           in   M6      126.096  126.096  1
+s_axis_tvalid        in   M6      126.352  126.352  1
+s_axis_tready        out  M6      126.480  126.480  1
+s_axis_tuser[32:0]   in   M4, M6  129.296  148.620  33
+link_clk             in   M4      130.380  130.380  1
+s_axis_tlast         in   M6      136.080  136.080  1
+===================  ===  ======  =======  =======  =====
+
+Every pin of irc_slice is on its south edge on M5, which faces the spine
+at the top (the south row is mirrored). Its pins are listed in the
+following table.
+
+.. Generated by scripts/integration_tables.py from:
+   build/irc_slice/final/irc_slice.def
+
+The south edge of irc_slice (149.958 x 100.710 um) holds 367 signal pins.
+Positions are pin centres in um, from the west edge.
+
+======================  ===  =====  =======  =======  =====
+Pins                    Dir  Layer  First    Last     Count
+======================  ===  =====  =======  =======  =====
+cred_paired             out  M5     3.084    3.084    1
+cred_free[1:0]          out  M5     3.180    3.276    2
+bcast_header[32:0]      in   M5     22.572   51.948   33
+bcast_hold              in   M5     23.148   23.148   1
+bcast_last              in   M5     31.500   31.500   1
+bcast_valid             in   M5     45.804   45.804   1
+bcast_first             in   M5     49.068   49.068   1
+bcast_data[127:0]       in   M5     53.676   73.740   128
+rst                     in   M5     73.932   73.932   1
+core_clk                in   M5     74.988   74.988   1
+res_tag[16:0]           out  M5     76.044   78.828   17
+res_data[127:0]         out  M5     76.620   121.452  128
+res_pop                 in   M5     81.228   81.228   1
+res_last                out  M5     83.724   83.724   1
+res_pending             out  M5     84.300   84.300   1
+res_valid               out  M5     86.604   86.604   1
+evt_age_drop[1:0]       out  M5     130.380  130.476  2
+evt_floor               out  M5     130.572  130.572  1
+evt_order_drop[1:0]     out  M5     130.668  130.764  2
+evt_result              out  M5     130.860  130.860  1
+cfg_diag_load[15:0]     in   M5     132.588  134.028  16
+cfg_sketch_scale[15:0]  in   M5     134.124  135.564  16
+scan_in[3:0]            in   M5     144.300  144.588  4
+scan_out[3:0]           out  M5     144.684  144.972  4
+test_mode               in   M5     145.068  145.068  1
+scan_en                 in   M5     145.164  145.164  1
+======================  ===  =====  =======  =======  =====
+
+
+7 Layers
+========
+
+The layers that each level uses are given in the following tables. The
+chip may route over irc_top only on the Pad layer, since M8 and M9 carry
+the top's supply mesh. Over irc_slice, inside irc_top, M7 and above
+belong to the top.
+
+.. Generated by scripts/integration_tables.py from:
+   build/irc_top/final/irc_top.def
+   flow/irc_top/config.mk
+
+The layers of irc_top are given below. Signals are routed on M2 to M7, and
+the wire length is that of the routed signal nets in the final DEF. The
+supply pitch is that of one net, coverage is the share of the die under
+supply shapes, and a free layer holds no shape of the level.
+
+=====  ================  =================  ==========  ==========  ============  ============================
+Layer  Signal wire (um)  Supply             Width (um)  Pitch (um)  Coverage (%)  Use
+=====  ================  =================  ==========  ==========  ============  ============================
+M1     -                 horizontal rails   0.018       0.54        1             supply
+M2     115216            horizontal rails   0.018       0.54        1             signals, supply
+M3     77458             none               -           -           -             signals
+M4     147383            none               -           -           -             signals, signal pins
+M5     56381             vertical straps    0.120       5.40        1             signals, supply, signal pins
+M6     76380             horizontal straps  0.288       5.40        3             signals, supply, signal pins
+M7     20246             vertical straps    0.544       5.40        20            signals, supply, signal pins
+M8     -                 horizontal straps  2.000       10.80       37            supply
+M9     -                 vertical straps    2.000       10.80       37            supply, supply pins
+Pad    -                 none               -           -           -             free
+=====  ================  =================  ==========  ==========  ============  ============================
+
+.. Generated by scripts/integration_tables.py from:
+   build/irc_slice/final/irc_slice.def
+   flow/irc_slice/config.mk
+
+The layers of irc_slice are given below. Signals are routed on M2 to M6,
+and the wire length is that of the routed signal nets in the final DEF.
+The supply pitch is that of one net, coverage is the share of the die
+under supply shapes, and a free layer holds no shape of the level.
+
+=====  ================  =================  ==========  ==========  ============  ============================
+Layer  Signal wire (um)  Supply             Width (um)  Pitch (um)  Coverage (%)  Use
+=====  ================  =================  ==========  ==========  ============  ============================
+M1     -                 horizontal rails   0.018       0.54        6             supply
+M2     53359             horizontal rails   0.018       0.54        6             signals, supply
+M3     92214             none               -           -           -             signals
+M4     83912             none               -           -           -             signals
+M5     61368             vertical straps    0.120       5.40        4             signals, supply, signal pins
+M6     40493             horizontal straps  0.288       5.40        11            signals, supply, supply pins
+M7     -                 none               -           -           -             free
+M8     -                 none               -           -           -             free
+M9     -                 none               -           -           -             free
+Pad    -                 none               -           -           -             free
+=====  ================  =================  ==========  ==========  ============  ============================
+
+
+8 Scan
 ======
 
 The block uses full scan with muxed scan flops. The top has 10 chains on
@@ -164,8 +530,33 @@ scan_en and test_mode must be held low. Shift runs at 100 MHz on all three
 clock pins.
 
 
-7 Known Limitations
-===================
+9 Memory List
+=============
+
+The layout flow takes its macros from a list that
+scripts/make_macro_list.py writes from the RTL and the installed kit, so
+that the withdrawn fakeram_256x64 can never enter a layout. It is run by
+make macros, or by hand as::
+
+    FLOW_HOME=/opt/orfs/flow python3 scripts/make_macro_list.py --out build/macros.mk rtl/*/*.sv
+
+It looks for every fakeram and fakeregfile macro in the ASAP7 platform's
+lef folder, finds the ones that the RTL instantiates, and writes their LEF
+and NLDM Liberty paths, with the GDS where the kit has one. It fails if
+the RTL instantiates fakeram_256x64, if a macro lacks a LEF or Liberty
+view, or if the RTL instantiates no kit macro. It leaves out the macro's
+simulation model, which the kit ships only as a stub (the project's own
+model is models/fakeram7_128x64.sv), and any view other than the single
+typical Liberty. The kit has no GDS for fakeram7_128x64, so the list
+names the macro in GDS_ALLOW_EMPTY and the merged GDS holds the macro as
+an empty cell. Every netlist that the flow writes (synthesis, placement,
+the routed design, the ECO result and the hand-off netlists) is checked
+for the withdrawn macro by scripts/check_withdrawn_macro.py in make
+signoff and make handoff.
+
+
+10 Known Limitations
+====================
 
 The following limits apply to the delivered block.
 
@@ -186,3 +577,17 @@ The following limits apply to the delivered block.
   update rate and the block serves at most eight carriers. At reset
   carrier s goes to slice s for s = 0 to 7, and carriers 8 to 15 are not
   mapped.
+* The latency from the last ingress beat to the first egress beat is 283
+  - 2c to 284 - 2c core_clk cycles in simulation, for a slice in column
+  c (Farmington-IRC Specification, section 18). A write pointer change
+  that meets the first synchronizer flop inside its setup window adds one
+  cycle at the ingress crossing, which no simulation shows.
+* The hand-off read-back compares with the layout tool's timer, which
+  reads the top's worst setup slack at SS as 3.6 ps where the sign-off
+  command reads 36.2 ps on the same layout (run R09). The sign-off
+  figures are the ones that the block is signed off at.
+* Three slice mutants and one top mutant of the sign-off command's draw
+  are not caught by the sign-off bench. Slice mutant 9 (cred_paired two
+  cycles early) is caught by the port bench, make bench-ports, and
+  mutants 90, 95 and 99 change no output, as make mutant-proofs,
+  mutant-proofs-90 and mutant-proofs-99 prove.

@@ -20,6 +20,10 @@ r05_final_signoff.rst              irc_slice   sign-off       +54.3      0      
 r05_final_signoff.rst              irc_top     sign-off       +8.5       0       +16.1    1 track   n/a  6,604
 r06_joined_scan_signoff.rst        irc_slice   sign-off       +54.3      0       +6.1     0         0    7,683
 r06_joined_scan_signoff.rst        irc_top     sign-off       +36.2      0       +9.4     5 tracks  0    6,608
+r07_mutant_proofs.rst              both        proofs         n/a        n/a     n/a      n/a       n/a  n/a
+r08_burn_down.rst                  irc_slice   sign-off       +54.3      0       +6.1     0         0    7,683
+r09_release.rst                    irc_slice   release        +54.3      0       +6.1     0         0    7,683
+r09_release.rst                    irc_top     release        +36.2      0       +9.4     5 tracks  0    6,608
 =================================  ==========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;
