@@ -89,3 +89,31 @@ the timer gives the shared part's spread back. make LEVEL-port-clocks
 gave the clock arrival at the port registers of both levels and the
 egress from the core_clk pin at 808.9 ps at SS, where the figure of R03,
 read by hand, was 871 ps.
+
+Latency checks
+==============
+
+The bench's latency checks (the task test_latency and the limits
+LATENCY_FIRST_MIN to LATENCY_LAST_MAX) were last changed at commit
+9a5917b, as the repository's history shows::
+
+    $ git log -s --format='%h %s' -L '/task test_latency/,/^    endtask/:tb/irc_tb.sv'
+    9a5917b Bring the testbench to one carrier per slice and cut its build to seconds
+    34b8385 Add the self-checking top-level testbench and its cases
+    $ git log -s --format='%h %s' -L '/LATENCY_FIRST_MIN/,/LATENCY_LAST_MAX/:tb/irc_tb_pkg.sv'
+    9a5917b Bring the testbench to one carrier per slice and cut its build to seconds
+    34b8385 Add the self-checking top-level testbench and its cases
+    $ git log -p 9a5917b..HEAD -- tb/irc_tb.sv tb/irc_tb_pkg.sv | grep -ci latency
+    0
+
+The three later commits to the bench (e8bee0b, c994572 and db11ac3)
+touch no line of them. The latency run passes on the RTL (make bench-2:
+277 to 283 cycles to the first beat, 284 to 290 to the last), and the
+sign-off command's gate-level item ran it on the synthesized and final
+netlists of both levels in R09 (gatesim, 20 of 20 items at each level).
+A simulation with probes in a scratch copy of the bench traced the one
+cycle that the specification's table of parts did not explain: the
+ingress crossing takes three cycles at every link_clk phase, not two to
+three, and the aligner's queue append waits one cycle when the pair's
+records leave the header decode back to back (6 of 128 pairs). The table
+in section 18 now adds up to the measured 283 - 2c to 284 - 2c.
