@@ -265,10 +265,12 @@ check-withdrawn: $(SLICE_SYNTH)/irc_slice.v $(TOP_SYNTH)/irc_top.v
 	$(PYTHON) scripts/check_withdrawn_macro.py $(NETLISTS)
 
 # Every netlist that the flow writes for a signed-off layout, each required:
-# synthesis, placement, the routed design and the ECO's result.
+# synthesis, placement, the routed design and the ECO's result, at 1.0 and
+# for the 1.1 patch.
 LAYOUT_NETLISTS = $(foreach level,irc_slice irc_top,$(BUILD)/$(level)/synth/$(level).v \
                     $(call results,$(level))/3_place.v $(call results,$(level))/6_final.v \
-                    $(call eco_results,$(level))/6_final.v)
+                    $(call eco_results,$(level))/6_final.v) \
+                  $(BUILD)/irc_top-eco/synth/irc_top.v $(BUILD)/irc_top-eco/final/irc_top.v
 
 check-withdrawn-layout:
 	@for netlist in $(LAYOUT_NETLISTS); do \
@@ -315,7 +317,7 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
+CI_STEPS := quick-top quick-slice eco-check-patch eco-quick unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
             check-withdrawn check-withdrawn-selftest
 
 ci:
@@ -340,7 +342,7 @@ FORCE:
 # Project sign-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own signoff-run-slice signoff-run-top signoff-release check-floorplan check-floorplan-selftest check-targets \
+.PHONY: signoff signoff-own signoff-run-slice signoff-run-top signoff-run-eco signoff-runs signoff-release check-floorplan check-floorplan-selftest check-targets \
         check-targets-selftest xcheck xcheck-selftest scan-shift scan-slice scan-top scan-selftest \
         flat-timing flat-timing-selftest own-selftest
 
@@ -353,9 +355,10 @@ SLICE_FINAL_NETLIST := $(call eco_results,irc_slice)/6_final.v
 TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
-SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps bump-sources
-SIGNOFF_STEPS := signoff-run-slice signoff-run-top signoff-own signoff-scripts check-withdrawn-layout check-floorplan
-OWN_STEPS     := check-targets xcheck scan-slice scan-top flat-timing
+SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps \
+                 bump-sources eco-final
+SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts check-withdrawn-layout check-floorplan eco-check-patch
+OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco flat-timing
 
 define run_steps
 	@passed=0; failed=0; \
@@ -390,9 +393,17 @@ signoff-run-slice:
 signoff-run-top:
 	$(SIGNOFF) run signoff/irc_top.toml $(SIGNOFF_FLAGS)
 
+signoff-run-eco:
+	$(SIGNOFF) run signoff/irc_top-eco.toml $(SIGNOFF_FLAGS)
+
+# The three configurations side by side, each run to its end
+signoff-runs:
+	$(MAKE) --no-print-directory -k -j 3 signoff-run-slice signoff-run-top signoff-run-eco
+
 signoff-release:
 	$(SIGNOFF) run signoff/irc_slice.toml --release --out $(RELEASE_RUNS)/irc_slice
 	$(SIGNOFF) run signoff/irc_top.toml --release --out $(RELEASE_RUNS)/irc_top
+	$(SIGNOFF) run signoff/irc_top-eco.toml --release --out $(RELEASE_RUNS)/irc_top-eco
 
 own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest check-floorplan-selftest
 
@@ -610,3 +621,9 @@ handoff-broken:
 	$(call handoff_readback,irc_slice,func,SS,$(HANDOFF_DIR)/selftest/irc_slice_func_SS.sdc,$(HANDOFF_DIR)/selftest/readback_func_SS.txt)
 	$(PYTHON) scripts/handoff_timing_table.py --level irc_slice --out $(HANDOFF_DIR)/selftest/timing_check.txt \
 	  $(call handoff_logs,irc_slice)/reference_func_SS.txt $(HANDOFF_DIR)/selftest/readback_func_SS.txt
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+
+include eco/eco.mk

@@ -224,26 +224,33 @@ egr_tag bits  Field
 
 The register file is an AXI4-Lite slave with 32-bit registers at byte
 addresses, on ctl_clk. Its registers are listed in the following table.
-The counters count on core_clk, wrap modulo 2^32 and reset to 0.
+The counters count on core_clk, wrap modulo 2^32 and reset to 0. The
+column "From" gives the first release that has the register. Release 1.0
+answers the addresses of release 1.1 as unmapped.
 
-==============  ===============  ======  ==========  ==========================================================
-Offset          Name             Access  Reset       Content
-==============  ===============  ======  ==========  ==========================================================
-0x000           ID               RO      0x49524331  "IRC1"
-0x004           VERSION          RO      0x00010000  version 1.0
-0x010           DIAG_LOAD        RW      0x00000000  [15:0] diagonal loading d, unsigned Q1.15
-0x014           SKETCH_SCALE     RW      0x00001000  [15:0] sketch scaling s, unsigned Q4.12 (1.0 at reset)
-0x020           CARRIER_MAP0     RW      0xFEDCBA98  carriers 0 to 7, nibble c at bits [4c+3:4c]
-0x024           CARRIER_MAP1     RW      0x00000000  carriers 8 to 15, nibble c-8 at bits [4(c-8)+3:4(c-8)]
-0x030           COUNTER_CLEAR    WO      \-          writing 1 to bit 0 with wstrb[0] set clears every counter,
-                                                     reads as 0
-0x040           DROP_MALFORMED   RO      0           records dropped as malformed
-0x044           DROP_UNMAPPED    RO      0           records of carriers that are not enabled
-0x100 + 0x10s   RESULTS[s]       RO      0           results of slice s (s = 0 to 7)
-0x104 + 0x10s   FLOORED[s]       RO      0           results of slice s with the floor flag set
-0x108 + 0x10s   DROP_AGE[s]      RO      0           records of slice s dropped by age, both sites
-0x10C + 0x10s   DROP_ORDER[s]    RO      0           records of slice s dropped as behind the other site's head
-==============  ===============  ======  ==========  ==========================================================
+==============  ===============  ======  ==========  =====  =========================================================
+Offset          Name             Access  Reset       From   Content
+==============  ===============  ======  ==========  =====  =========================================================
+0x000           ID               RO      0x49524331  1.0    "IRC1"
+0x004           VERSION          RO      0x00010001  1.0    major version in [31:16], minor in [15:0] (0x00010000
+                                                            in release 1.0)
+0x010           DIAG_LOAD        RW      0x00000000  1.0    [15:0] diagonal loading d, unsigned Q1.15
+0x014           SKETCH_SCALE     RW      0x00001000  1.0    [15:0] sketch scaling s, unsigned Q4.12 (1.0 at reset)
+0x020           CARRIER_MAP0     RW      0xFEDCBA98  1.0    carriers 0 to 7, nibble c at bits [4c+3:4c]
+0x024           CARRIER_MAP1     RW      0x00000000  1.0    carriers 8 to 15, nibble c-8 at bits [4(c-8)+3:4(c-8)]
+0x030           COUNTER_CLEAR    WO      \-          1.0    writing 1 to bit 0 with wstrb[0] set clears every
+                                                            counter, reads as 0
+0x040           DROP_MALFORMED   RO      0           1.0    records dropped as malformed
+0x044           DROP_UNMAPPED    RO      0           1.0    records of carriers that are not enabled
+0x048           EGRESS_STALL     RO      0           1.1    core_clk cycles with egr_valid high and egr_ready low
+0x04C           INGRESS_HOLD     RO      0           1.1    core_clk cycles in which the header decode holds the
+                                                            slices (bcast_hold) while it waits for a credit
+0x100 + 0x10s   RESULTS[s]       RO      0           1.0    results of slice s (s = 0 to 7)
+0x104 + 0x10s   FLOORED[s]       RO      0           1.0    results of slice s with the floor flag set
+0x108 + 0x10s   DROP_AGE[s]      RO      0           1.0    records of slice s dropped by age, both sites
+0x10C + 0x10s   DROP_ORDER[s]    RO      0           1.0    records of slice s dropped as behind the other
+                                                            site's head
+==============  ===============  ======  ==========  =====  =========================================================
 
 A carrier map nibble holds the enable in bit 3 and the slice number in
 bits [2:0]. At reset carriers 0 to 7 are enabled, carrier s going to

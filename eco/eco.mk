@@ -1,0 +1,142 @@
+# =============================================================================
+# eco.mk  --  release 1.1 as a functional ECO on the routed top
+# =============================================================================
+
+# The 1.1 sources are the 1.0 files with the patch applied, in a copy of
+# their own, so that the 1.0 databases are rebuilt from unchanged files.
+ECO_NAME    := irc_top-eco
+ECO_PATCH   := eco/release-1.1.patch
+ECO_BUILD   := $(BUILD)/$(ECO_NAME)
+ECO_SOURCE  := $(ECO_BUILD)/src
+ECO_RTL      = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+ECO_VARIANT := eco11
+ECO_RESULTS := $(BUILD)/irc_top/results/asap7/irc_top/$(ECO_VARIANT)
+ECO_FINAL   := $(ECO_BUILD)/final
+
+# Leaf buffers take at most this many new clock sinks each.
+ECO_LEAF_LOAD ?= 6
+
+.PHONY: eco-source eco-synth eco-patch eco-layout eco-final eco-quick eco-bench eco-check-patch
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_PATCH) rtl/*/* tb/*; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
+	git diff --no-index --stat rtl $(ECO_SOURCE)/rtl > $@.new || true
+	mv $@.new $@
+
+eco-source: $(ECO_SOURCE)/applied
+
+# The patch must apply to the 1.0 files exactly, with no fuzz or offset.
+eco-check-patch:
+	rm -rf $(ECO_BUILD)/patch_check
+	mkdir -p $(ECO_BUILD)/patch_check
+	cp -r rtl tb $(ECO_BUILD)/patch_check/
+	patch -p1 --dry-run -F 0 -d $(ECO_BUILD)/patch_check < $(ECO_PATCH) | tee $(ECO_BUILD)/patch_check/patch.log
+	@if grep -E "offset|fuzz|FAILED|malformed" $(ECO_BUILD)/patch_check/patch.log; then \
+	  echo "the patch does not apply to the 1.0 files as written"; exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Synthesis with the 1.0 settings
+# -----------------------------------------------------------------------------
+
+$(ECO_BUILD)/synth/inputs.sha256: $(ECO_SOURCE)/applied FORCE
+	$(call stamp,$@,$(ECO_RTL) constraints/irc_top.func.sdc $(SYNTH_TOOLS),irc_top)
+
+$(ECO_BUILD)/synth/irc_top.v: $(ECO_BUILD)/synth/inputs.sha256
+	$(call synthesize,irc_top,$(ECO_RTL),constraints/irc_top.func.sdc,$(@D),,irc_slice,$(THREADS))
+
+eco-synth: $(ECO_BUILD)/synth/irc_top.v
+
+# -----------------------------------------------------------------------------
+# Difference to the routed 1.0 netlist
+# -----------------------------------------------------------------------------
+
+# The patch may touch the register file and the event counters only; the
+# routed netlist must equal the 1.0 RTL's before it.
+ECO_ALLOWED := u_regfile u_event_counters
+
+$(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/synth/irc_top.v $(TOP_SYNTH)/irc_top.v \
+                              $(call eco_results,irc_top)/6_final.gds scripts/eco_diff.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/eco_diff.py --routed $(call eco_results,irc_top)/6_final.v \
+	  --synth $(ECO_BUILD)/synth/irc_top.v --reference $(TOP_SYNTH)/irc_top.v \
+	  --liberty $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(KIT_LIBS)) \
+	  --block irc_slice=rtl/slice/irc_slice.sv --allowed $(ECO_ALLOWED) \
+	  --out $(@D)/patch.json --report $(@D)/difference.txt --frozen $(@D)/frozen.toml --tcl $@.new
+	mv $@.new $@
+
+eco-patch: $(ECO_BUILD)/patch/patch.tcl
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The patch on the routed 1.0 database, then the flow's final report and GDS
+# with the slices merged. The flow's extraction of the 1.0 layout stands for
+# the nets that keep their wires while the touched ones are repaired.
+$(ECO_RESULTS)/6_final.gds: $(ECO_BUILD)/patch/patch.tcl $(call eco_results,irc_top)/6_final.gds \
+                            flow/scripts/eco_patch.tcl
+	rm -rf $(@D) $(BUILD)/irc_top/logs/asap7/irc_top/$(ECO_VARIANT) $(BUILD)/irc_top/reports/asap7/irc_top/$(ECO_VARIANT)
+	mkdir -p $(@D)
+	$(call orfs,irc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=7_patch \
+	  FLOW_VARIANT=$(ECO_VARIANT) STAGE=6_final ECO_START_ODB=$(call eco_results,irc_top)/6_final.odb \
+	  ECO_PATCH=$< ECO_RESULTS_DIR=$(@D) ECO_SPEF=$(call eco_results,irc_top)/6_final.spef \
+	  ECO_LEAF_LOAD=$(ECO_LEAF_LOAD)
+	test -f $(@D)/7_patch.rpt
+	cp $(call eco_results,irc_top)/6_final.sdc $(@D)/6_1_fill.sdc
+	$(call orfs,irc_top) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	mv $@ $@.new && $(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $@.new && mv $@.new $@
+
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_FINAL)/irc_top.def: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+$(ECO_FINAL)/irc_top.gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_FINAL)/irc_top.v: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.v $@
+
+$(ECO_BUILD)/irc_top_final.png: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,irc_top) run OPENROAD_EXE="$(VIEWER_EXE) -gui" FLOW_VARIANT=$(ECO_VARIANT) \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_image.tcl RUN_LOG_NAME_STEM=6_save_image \
+	  STAGE=6_final IMAGE=$@
+
+eco-final: $(ECO_FINAL)/irc_top.def $(ECO_FINAL)/irc_top.gds $(ECO_FINAL)/irc_top.v
+
+# -----------------------------------------------------------------------------
+# Checks of the patched sources and the ECO netlist
+# -----------------------------------------------------------------------------
+
+# The lock, design and bench checks of the ECO's configuration, on the
+# patched sources alone
+eco-quick: eco-source
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench --out $(BUILD)/signoff/quick_eco
+
+# The scan shift through every chain of the ECO netlist, whose core_clk
+# chains run on through the slices' chains as in 1.0
+.PHONY: scan-eco
+
+scan-eco: scan-slice $(CELL_MODELS) $(ECO_FINAL)/irc_top.v
+	@mkdir -p $(CHECKS)/scan_eco
+	$(PYTHON) scripts/scan_check.py trace $(ECO_FINAL)/irc_top.v --chains 10 --domains $(TOP_CHAIN_CLOCKS) \
+	  --blocks irc_slice=$(CHECKS)/scan_slice/trace.json --out $(CHECKS)/scan_eco/trace.json --args $(CHECKS)/scan_eco/shift.args
+	$(call scan_run,irc_top_scan_tb,$(CELL_MODELS) models/fakeram7_128x64.sv $(SLICE_FINAL_NETLIST) $(SCAN_SHIFTER) \
+	  tests/scan/irc_top_scan_tb.sv $(ECO_FINAL)/irc_top.v,$(CHECKS)/scan_eco/shift.args,$(CHECKS)/scan_eco/run.log)
+	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_eco/trace.json $(CHECKS)/scan_eco/run.log
