@@ -357,7 +357,7 @@ TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
 SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps \
                  bump-sources eco-final
-SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts check-withdrawn-layout check-floorplan eco-check-patch
+SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch
 OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco flat-timing
 
 define run_steps
@@ -592,7 +592,8 @@ handoff_pairs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 
 define handoff_level
 $(HANDOFF_DIR)/$(1)/manifest.csv: $(call handoff_views,$(1)) scripts/handoff_manifest.py
-	$(PYTHON) scripts/check_withdrawn_macro.py $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1).pg.v
+	$(PYTHON) scripts/check_withdrawn_macro.py $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v \
+	  $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).pg.v
 	$(PYTHON) scripts/handoff_manifest.py --records $(call handoff_logs,$(1)) --out $$@ $(call handoff_views,$(1))
 
 $(HANDOFF_DIR)/$(1)/timing_check.txt: $(foreach pair,$(handoff_pairs),$(call handoff_logs,$(1))/readback_$(pair).txt) \

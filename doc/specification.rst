@@ -615,6 +615,16 @@ core_clk cycle after the write takes effect (Farmington-IRC Interface
 Specification, sections 6 and 8). The register file reads them over the
 synchronous core-to-ctl path.
 
+Release 1.1 adds two counters of the same kind, which show why records
+can age out (section 9.3). EGRESS_STALL counts the core_clk cycles in
+which egr_valid is high and egr_ready is low. INGRESS_HOLD counts the
+core_clk cycles in which the header decode holds the slices' arrival
+clocks, that is the cycles in which bcast_hold is asserted. A stall on a
+slice that holds only unmatched records raises no hold and is not counted,
+since its age drops go on. Like the other counters, each samples its event
+in a register of u_event_counters, counts it one cycle later and keeps the
+event of the clearing cycle. Release 1.1 reads 0x00010001 from VERSION.
+
 
 11 Egress
 =========
@@ -804,7 +814,7 @@ slice's four chains with one of its own core_clk chains: chain N runs from
 scan_in[N] through the top's flops of its band and then through the four
 chains of the slice beside that band, to scan_out[N]. Chains 8 and 9 hold
 the ctl_clk and link_clk flops. Shift runs at 100 MHz on all three clock
-pins.
+pins. In release 1.1 the 66 new registers stand in chain 2 (section 19.2).
 
 
 15 Floorplan

@@ -13,8 +13,10 @@ ECO_VARIANT := eco11
 ECO_RESULTS := $(BUILD)/irc_top/results/asap7/irc_top/$(ECO_VARIANT)
 ECO_FINAL   := $(ECO_BUILD)/final
 
-# Leaf buffers take at most this many new clock sinks each.
-ECO_LEAF_LOAD ?= 6
+# Leaf buffers take at most this many new clock sinks each, and a new
+# register leaves the chosen branch of the tree for one beyond this many um.
+ECO_LEAF_LOAD  ?= 6
+ECO_LEAF_REACH ?= 25
 
 .PHONY: eco-source eco-synth eco-patch eco-layout eco-final eco-quick eco-bench eco-check-patch
 
@@ -93,9 +95,10 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_BUILD)/patch/patch.tcl $(call eco_results,irc_
 	$(call orfs,irc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=7_patch \
 	  FLOW_VARIANT=$(ECO_VARIANT) STAGE=6_final ECO_START_ODB=$(call eco_results,irc_top)/6_final.odb \
 	  ECO_PATCH=$< ECO_RESULTS_DIR=$(@D) ECO_SPEF=$(call eco_results,irc_top)/6_final.spef \
-	  ECO_LEAF_LOAD=$(ECO_LEAF_LOAD)
+	  ECO_LEAF_LOAD=$(ECO_LEAF_LOAD) ECO_LEAF_REACH=$(ECO_LEAF_REACH)
 	test -f $(@D)/7_patch.rpt
 	cp $(call eco_results,irc_top)/6_final.sdc $(@D)/6_1_fill.sdc
+	cp $(call eco_results,irc_top)/6_final.sdc $(@D)/6_final.sdc
 	$(call orfs,irc_top) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	mv $@ $@.new && $(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $@.new && mv $@.new $@
 
@@ -131,7 +134,13 @@ eco-quick: eco-source
 
 # The scan shift through every chain of the ECO netlist, whose core_clk
 # chains run on through the slices' chains as in 1.0
-.PHONY: scan-eco
+.PHONY: scan-eco eco-clocks
+
+# Clock skew, insertion and slew of the ECO database, with the limits of
+# the 1.0 report
+eco-clocks: $(ECO_RESULTS)/6_final.gds scripts/report_clocks.tcl
+	$(call orfs,irc_top) run RUN_SCRIPT=$(PROJECT)/scripts/report_clocks.tcl FLOW_VARIANT=$(ECO_VARIANT) \
+	  RUN_LOG_NAME_STEM=6_final_clocks STAGE=6_final CLOCK_PAIRS="$(clock_pairs_irc_top)"
 
 scan-eco: scan-slice $(CELL_MODELS) $(ECO_FINAL)/irc_top.v
 	@mkdir -p $(CHECKS)/scan_eco
@@ -140,3 +149,30 @@ scan-eco: scan-slice $(CELL_MODELS) $(ECO_FINAL)/irc_top.v
 	$(call scan_run,irc_top_scan_tb,$(CELL_MODELS) models/fakeram7_128x64.sv $(SLICE_FINAL_NETLIST) $(SCAN_SHIFTER) \
 	  tests/scan/irc_top_scan_tb.sv $(ECO_FINAL)/irc_top.v,$(CHECKS)/scan_eco/shift.args,$(CHECKS)/scan_eco/run.log)
 	$(PYTHON) scripts/scan_check.py judge $(CHECKS)/scan_eco/trace.json $(CHECKS)/scan_eco/run.log
+
+# -----------------------------------------------------------------------------
+# Hand-off views of the 1.1 top
+# -----------------------------------------------------------------------------
+
+# The 1.1 top's views stand beside 1.0's, in handoff/irc_top-eco, under the
+# design's own name, and are written by the 1.0 rules from the ECO database
+# and the ECO's sign-off run.
+handoff_design_$(ECO_NAME)  := irc_top
+handoff_results_$(ECO_NAME) := $(ECO_RESULTS)
+handoff_variant_$(ECO_NAME) := $(ECO_VARIANT)
+handoff_final_$(ECO_NAME)   := $(ECO_FINAL)/irc_top
+handoff_blocks_$(ECO_NAME)  := irc_slice
+
+$(eval $(call handoff_rules,$(ECO_NAME)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_mode_rules,$(ECO_NAME),$(mode),$(corner)))))
+$(eval $(call handoff_level,$(ECO_NAME)))
+
+# The patch keeps the top's outline, pins and blockages, so its LEF must be
+# 1.0's.
+$(HANDOFF_DIR)/$(ECO_NAME)/lef_check.txt: $(HANDOFF_DIR)/irc_top/irc_top.lef $(HANDOFF_DIR)/$(ECO_NAME)/irc_top.lef
+	cmp $^
+	echo "irc_top.lef of release 1.1 equals that of 1.0" > $@
+
+handoff: $(HANDOFF_DIR)/$(ECO_NAME)/manifest.csv $(HANDOFF_DIR)/$(ECO_NAME)/lef_check.txt
+handoff-check: $(HANDOFF_DIR)/$(ECO_NAME)/timing_check.txt

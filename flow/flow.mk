@@ -317,19 +317,26 @@ corner_role_FF  := fast
 handoff_blocks_irc_slice :=
 handoff_blocks_irc_top   := irc_slice
 
+# A level's design, database and final files; the release 1.1 top sets its
+# own, the 1.0 levels take these.
+handoff_design  = $(or $(handoff_design_$(1)),$(1))
+handoff_results = $(or $(handoff_results_$(1)),$(call eco_results,$(1)))
+handoff_variant = $(or $(handoff_variant_$(1)),eco)
+handoff_final   = $(or $(handoff_final_$(1)),$(BUILD)/$(1)/final/$(1))
+
 handoff_logs   = $(HANDOFF_DIR)/logs/$(1)
-handoff_inputs = $(addprefix $(call eco_results,$(1))/6_final.,odb def v spef sdc gds) \
-                 $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).gds $(HANDOFF_RUNS)/$(1)/layout/final.def \
+handoff_inputs = $(addprefix $(call handoff_results,$(1))/6_final.,odb def v spef sdc gds) \
+                 $(call handoff_final,$(1)).def $(call handoff_final,$(1)).gds $(HANDOFF_RUNS)/$(1)/layout/final.def \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(1)/parasitics/$(corner).spef) \
                  $(foreach block,$(handoff_blocks_$(1)),$(foreach corner,$(HANDOFF_CORNERS), \
                    $(BUILD)/$(block)/abstract/$(block)_$(corner_role_$(corner)).lib))
-handoff_views  = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v \
+handoff_views  = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)),.gds .lef .v .pg.v \
                    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
                    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 
 # A session on the final database, with its log and objects in the hand-off
 # folder: $(call handoff_run,LEVEL,NAME[,LOG DIR])
-handoff_run = $(call orfs,$(1)) run FLOW_VARIANT=eco STAGE=6_final RUN_LOG_NAME_STEM=$(2) \
+handoff_run = $(call orfs,$(call handoff_design,$(1))) run FLOW_VARIANT=$(call handoff_variant,$(1)) STAGE=6_final RUN_LOG_NAME_STEM=$(2) \
                 LOG_DIR=$(or $(3),$(call handoff_logs,$(1))) OBJECTS_DIR=$(HANDOFF_DIR)/objects/$(1)/$(2) \
                 REPORTS_DIR=$(HANDOFF_DIR)/objects/$(1)/$(2)
 
@@ -340,7 +347,7 @@ handoff_record = printf '%s\t%s\t%s\n' '$(2)' '$(3)' "$$(git -C $(PROJECT) descr
 # $(call handoff_readback,LEVEL,MODE,CORNER,SDC,FIGURES)
 handoff_readback = $(call handoff_run,$(1),$(basename $(notdir $(5))),$(dir $(5))) \
                      RUN_SCRIPT=$(FLOW_DIR)/scripts/readback_timing.tcl READBACK_CORNER=$(3) READBACK_NAME="$(2) $(3)" \
-                     READBACK_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v READBACK_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+                     READBACK_NETLIST=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v READBACK_SPEF=$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef \
                      READBACK_SDC=$(4) READBACK_FIGURES=$(5) \
                      READBACK_BLOCK_LIBS="$(foreach block,$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_$(3).lib)"
 
@@ -363,45 +370,45 @@ $(HANDOFF_DIR)/logs/%/inputs.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 define handoff_rules
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(call handoff_logs,$(1))/inputs.txt
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).gds: $(call handoff_logs,$(1))/inputs.txt
 	mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final/$(1).gds $$@
-	$$(call handoff_record,$(1),$$@,copy of $(BUILD)/$(1)/final/$(1).gds)
+	cp $(call handoff_final,$(1)).gds $$@
+	$$(call handoff_record,$(1),$$@,copy of $(call handoff_final,$(1)).gds)
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(call handoff_logs,$(1))/inputs.txt
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v: $(call handoff_logs,$(1))/inputs.txt
 	mkdir -p $$(@D)
-	cp $(call eco_results,$(1))/6_final.v $$@
-	$$(call handoff_record,$(1),$$@,copy of $(call eco_results,$(1))/6_final.v)
+	cp $(call handoff_results,$(1))/6_final.v $$@
+	$$(call handoff_record,$(1),$$@,copy of $(call handoff_results,$(1))/6_final.v)
 
-$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(call handoff_logs,$(1))/inputs.txt $(FLOW_DIR)/scripts/write_pg_netlist.tcl
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).pg.v: $(call handoff_logs,$(1))/inputs.txt $(FLOW_DIR)/scripts/write_pg_netlist.tcl
 	mkdir -p $$(@D)
 	$(call handoff_run,$(1),pg_netlist) RUN_SCRIPT=$(FLOW_DIR)/scripts/write_pg_netlist.tcl NETLIST_FILE=$$@
 	$$(call handoff_record,$(1),$$@,logs/$(1)/pg_netlist.log)
 
 # One session a corner, as for the slice's views of the top; the slow one
 # also writes the LEF.
-$(HANDOFF_DIR)/$(1)/$(1)_%.lib: $(call handoff_logs,$(1))/inputs.txt $(FLOW_DIR)/scripts/write_abstract.tcl
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_%.lib: $(call handoff_logs,$(1))/inputs.txt $(FLOW_DIR)/scripts/write_abstract.tcl
 	mkdir -p $$(@D)
 	$(call handoff_run,$(1),liberty_$$*) RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
 	  CORNERS=$$(corner_role_$$*) ABSTRACT_DIR=$$(@D)
-	mv $$(@D)/$(1)_$$(corner_role_$$*).lib $$@
+	mv $$(@D)/$(call handoff_design,$(1))_$$(corner_role_$$*).lib $$@
 	$$(call handoff_record,$(1),$$@,logs/$(1)/liberty_$$*.log)
-	$$(if $$(filter SS,$$*),$$(call handoff_record,$(1),$$(@D)/$(1).lef,logs/$(1)/liberty_$$*.log))
+	$$(if $$(filter SS,$$*),$$(call handoff_record,$(1),$$(@D)/$(call handoff_design,$(1)).lef,logs/$(1)/liberty_$$*.log))
 
-$(HANDOFF_DIR)/$(1)/$(1).lef: $(HANDOFF_DIR)/$(1)/$(1)_SS.lib
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).lef: $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_SS.lib
 	@test -s $$@ || { echo "handoff: the SS session wrote no $$@"; exit 1; }
 
 # The sign-off run's extraction is taken only where that run extracted this
 # very layout, by the placement and wiring of the DEFs.
 $(call handoff_logs,$(1))/layout.md5: $(call handoff_logs,$(1))/inputs.txt
-	layout=$$$$($(call def_layout,$(call eco_results,$(1))/6_final.def)); \
-	for def in $(BUILD)/$(1)/final/$(1).def $(HANDOFF_RUNS)/$(1)/layout/final.def; do \
+	layout=$$$$($(call def_layout,$(call handoff_results,$(1))/6_final.def)); \
+	for def in $(call handoff_final,$(1)).def $(HANDOFF_RUNS)/$(1)/layout/final.def; do \
 	  [ "$$$$($(call def_layout,$$$$def))" = "$$$$layout" ] \
-	    || { echo "handoff: $$$$def is not the layout of $(call eco_results,$(1))/6_final.def"; exit 1; }; \
+	    || { echo "handoff: $$$$def is not the layout of $(call handoff_results,$(1))/6_final.def"; exit 1; }; \
 	done; \
 	echo "$$$$layout" > $$@
 
-$(HANDOFF_DIR)/$(1)/$(1)_%.spef: $(call handoff_logs,$(1))/layout.md5
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_%.spef: $(call handoff_logs,$(1))/layout.md5
 	mkdir -p $$(@D)
 	cp $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef $$@
 	$$(call handoff_record,$(1),$$@,copy of $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef)
@@ -413,18 +420,18 @@ endef
 # clock arrival is nearest the mean at the corner loaded, and that register
 # differs from corner to corner.
 define handoff_mode_rules
-$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef $(PROJECT)/constraints/$(1).$(2).sdc \
+$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(3).spef $(PROJECT)/constraints/$(call handoff_design,$(1)).$(2).sdc \
                                         $(FLOW_DIR)/scripts/write_mode_sdc.tcl $(FLOW_DIR)/scripts/handoff_figures.tcl
 	$(call handoff_run,$(1),sdc_$(2)_$(3)) RUN_SCRIPT=$(FLOW_DIR)/scripts/write_mode_sdc.tcl \
-	  CORNERS=$(corner_role_$(3)) MODE_NAME="$(2) $(3)" MODE_SDC=$(PROJECT)/constraints/$(1).$(2).sdc \
+	  CORNERS=$(corner_role_$(3)) MODE_NAME="$(2) $(3)" MODE_SDC=$(PROJECT)/constraints/$(call handoff_design,$(1)).$(2).sdc \
 	  MODE_SPEF=$$< MODE_SDC_OUT=$$@ MODE_FIGURES=$(call handoff_logs,$(1))/reference_$(2)_$(3).txt
 	$$(call standalone_sdc,$$@)
 	$$(call handoff_record,$(1),$$@,logs/$(1)/sdc_$(2)_$(3).log)
 
-$(call handoff_logs,$(1))/readback_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF_DIR)/$(1)/$(1).v \
+$(call handoff_logs,$(1))/readback_$(2)_$(3).txt: $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2)_$(3).sdc $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).v \
     $(foreach block,$(handoff_blocks_$(1)),$(HANDOFF_DIR)/$(block)/$(block)_$(3).lib) \
     $(FLOW_DIR)/scripts/readback_timing.tcl
-	$(call handoff_readback,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc,$(call handoff_logs,$(1))/readback_$(2)_$(3).txt)
+	$(call handoff_readback,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_$(2)_$(3).sdc,$(call handoff_logs,$(1))/readback_$(2)_$(3).txt)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

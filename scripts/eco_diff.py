@@ -513,6 +513,7 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="MASTER=RTL of a black box")
     parser.add_argument("--allowed", nargs="+", required=True, help="instances that may differ")
     parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
+    parser.add_argument("--input-buffer", default="BUFx2_ASAP7_75t_R")
     parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_R")
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_R")
     parser.add_argument("--prefix", default="eco11_")
@@ -606,6 +607,8 @@ def main():
     # which pair by name. Nets inside the routed netlist's logic are not
     # reused: equal words over random inputs do not prove two nets equal,
     # and one such match broke the read data of a first patch.
+    # An input port reaches the patch through an input buffer of its own, so
+    # that the patch loads neither the port nor the 1.0 buffer tree behind it.
     def leaf(net, source):
         if source is None:
             if net not in netlists["routed"].inputs:
@@ -616,20 +619,38 @@ def main():
             port, bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin).groups()
             bits = netlists["routed"].instances[name][1][port]
             return bits[len(bits) - 1 - int(bit)]
-        if name in routed.registers:
-            return routed.registers[name][1][pin][0]
+        if name in routed.registers or name in kept:
+            return routed.netlist.instances[name][1][pin][0]
         return None
+
+    # Cells that the RTL instantiates by name (clock gates, reset bypasses)
+    # stand in both netlists and are reused, not copied.
+    kept = set()
+    for name, (master, pins) in netlists["synth"].instances.items():
+        if name.startswith("_") or name in changed.registers or master in blocks:
+            continue
+        routed_cell = routed.cells.get(base_name(netlists["routed"].instances.get(name, ("",))[0]))
+        if routed_cell and routed_cell["outputs"] == changed.cells[base_name(master)]["outputs"]:
+            kept.add(name)
 
     def reference(net):
         net = changed.resolve(net)
         if net in ("1'b0", "1'b1"):
             return {"const": int(net == "1'b1")}
         source = changed.driver.get(net)
-        if source is None or source[0] == "block" or (source[1] in changed.registers and source[1] not in found["added"]):
+        if source is None or source[0] == "block" or source[1] in kept or \
+                (source[1] in changed.registers and source[1] not in found["added"]):
             old = leaf(net, source)
             if routed.value(old) != changed.value(net):
                 raise RuntimeError("net %s of the new netlist and %s of the routed one differ" % (net, old))
             reused[net] = old
+            if source is None:
+                name = arguments.prefix + "input_" + re.sub(r"\W+", "_", net).strip("_")
+                if name not in patch_cells:
+                    patch_cells[name] = {"master": arguments.input_buffer, "register": False,
+                                         "pins": {"A": {"old": old}, "Y": {"new": name}}}
+                    new_nets[name] = name
+                return {"new": name}
             return {"old": old}
         add_cell(source[1])
         return {"new": new_nets.setdefault(net, arguments.prefix + "net%d" % len(new_nets))}

@@ -157,8 +157,8 @@ log [format "patch: %d cells added, %d removed, %d registers rewired, %d nets de
 # A new cell that connects to 1.0 cells stands at the mean of their pins. The
 # others take the mean of their neighbours by repeated averaging: averaging
 # them all drew the patch into one crowded spot. A new register follows its
-# data input alone, since its output has a whole cycle and a register that
-# samples a port must stay near that port.
+# output alone. Its input has the whole cycle, while its output starts the
+# counters' carry chains, which need the cycle.
 set added_insts {}
 foreach entry $patch_cells {
   lappend added_insts [find_inst [lindex $entry 0]]
@@ -170,8 +170,8 @@ proc pin_center { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-proc output_of_register { iterm } {
-  return [expr { [[$iterm getMTerm] getName] == "QN" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] }]
+proc input_of_register { iterm } {
+  return [expr { [[$iterm getMTerm] getName] != "QN" && [string match SDFH* [[[$iterm getInst] getMaster] getName]] }]
 }
 
 set position {}
@@ -181,7 +181,7 @@ foreach inst $added_insts {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [output_of_register $iterm] } {
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [input_of_register $iterm] } {
       continue
     }
     foreach other [$net getITerms] {
@@ -209,7 +209,7 @@ for { set round 0 } { $round < 30 } { incr round } {
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [output_of_register $iterm] } {
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [input_of_register $iterm] } {
         continue
       }
       foreach other [$net getITerms] {
@@ -351,26 +351,50 @@ dict for {clock number} $count {
     [llength [dict get $groups $best]] [ord::dbu_to_microns $best_distance]]
 }
 
+# Distance from a point to the nearest sink of a leaf net
+proc leaf_distance { net x y } {
+  set best -1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [pin_center $iterm] sink_x sink_y
+      set distance [expr { abs($sink_x - $x) + abs($sink_y - $y) }]
+      if { $best < 0 || $distance < $best } {
+        set best $distance
+      }
+    }
+  }
+  return $best
+}
+
+# A register farther than ECO_LEAF_REACH um from every sink below the chosen
+# buffer, such as one that samples a port, takes the leaf nearest to it.
 set leaf_load {}
 proc nearest_leaf { clock inst } {
   lassign [pin_center [lindex [$inst getITerms] 0]] x y
-  set best ""
-  set best_distance 0
-  foreach leaf [dict get $::leaves $clock] {
-    lassign $leaf net driver_x driver_y parent
-    if { $parent != [dict get $::parents $clock] } {
-      continue
+  set reach [ord::microns_to_dbu $::env(ECO_LEAF_REACH)]
+  foreach scope {parent any} {
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $::leaves $clock] {
+      lassign $leaf net driver_x driver_y parent
+      if { $scope == "parent" && $parent != [dict get $::parents $clock] } {
+        continue
+      }
+      if { [dict exists $::leaf_load [$net getName]] && [dict get $::leaf_load [$net getName]] >= $::env(ECO_LEAF_LOAD) } {
+        continue
+      }
+      set distance [leaf_distance $net $x $y]
+      if { $best == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
     }
-    if { [dict exists $::leaf_load [$net getName]] && [dict get $::leaf_load [$net getName]] >= $::env(ECO_LEAF_LOAD) } {
-      continue
-    }
-    set distance [expr { abs($driver_x - $x) + abs($driver_y - $y) }]
-    if { $best == "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+    if { $best != "" && ($scope == "any" || $best_distance <= $reach) } {
+      break
     }
   }
   dict incr ::leaf_load [$best getName]
+  log [format "  %s on %s, %.1f um from its nearest sink" [$inst getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   return $best
 }
 
@@ -513,6 +537,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -skip_size_down \
