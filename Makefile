@@ -342,7 +342,7 @@ FORCE:
 # Project sign-off checks
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-own signoff-run-slice signoff-run-top signoff-run-eco signoff-runs signoff-release check-floorplan check-floorplan-selftest check-targets \
+.PHONY: signoff signoff-own signoff-run-slice signoff-run-top signoff-run-eco signoff-runs signoff-release signoff-release-eco check-floorplan check-floorplan-selftest check-targets \
         check-targets-selftest xcheck xcheck-selftest scan-shift scan-slice scan-top scan-selftest \
         flat-timing flat-timing-selftest own-selftest
 
@@ -396,13 +396,19 @@ signoff-run-top:
 signoff-run-eco:
 	$(SIGNOFF) run signoff/irc_top-eco.toml $(SIGNOFF_FLAGS)
 
-# The three configurations side by side, each run to its end
+# Two runs side by side, as memory allows: the slice's first, since both
+# tops judge its GDS by its run, then the ECO's in its place. Each runs to
+# its end.
 signoff-runs:
-	$(MAKE) --no-print-directory -k -j 3 signoff-run-slice signoff-run-top signoff-run-eco
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice signoff-run-top signoff-run-eco
 
 signoff-release:
 	$(SIGNOFF) run signoff/irc_slice.toml --release --out $(RELEASE_RUNS)/irc_slice
 	$(SIGNOFF) run signoff/irc_top.toml --release --out $(RELEASE_RUNS)/irc_top
+	$(SIGNOFF) run signoff/irc_top-eco.toml --release --out $(RELEASE_RUNS)/irc_top-eco
+
+# The release bars of release 1.1 alone
+signoff-release-eco:
 	$(SIGNOFF) run signoff/irc_top-eco.toml --release --out $(RELEASE_RUNS)/irc_top-eco
 
 own-selftest: check-targets-selftest xcheck-selftest scan-selftest flat-timing-selftest check-floorplan-selftest

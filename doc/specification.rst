@@ -1027,3 +1027,78 @@ Each column further east is two cycles faster, because its records pass
 c more broadcast stages while its result takes 3c fewer cycles on the way
 out. The append wait adds one cycle, and together they give the spread of
 seven cycles.
+
+
+19 Release 1.1
+==============
+
+19.1 Change
+-----------
+
+Release 1.1 adds the counters EGRESS_STALL and INGRESS_HOLD of section 10
+and reads 0x00010001 from VERSION (Farmington-IRC Interface
+Specification, section 6). The slices, the top's ports, pins and outline,
+and the place of every 1.0 cell are kept, so the change reaches the routed
+1.0 top as an ECO. The RTL and testbench changes are a patch that is
+applied to a copy of the 1.0 files, and the 1.0 databases are rebuilt
+from the unchanged files.
+
+19.2 Netlist difference
+-----------------------
+
+The patched RTL is synthesized with the 1.0 settings and compared with
+the routed 1.0 netlist register by register, with registers, ports and
+the slices' pins paired by name. The difference is given in the following
+table. The ECO stage stops on any difference outside the register file
+and the event counters, and on any difference between the routed netlist
+and the 1.0 RTL.
+
+=================================  ===============  ===========================================
+Difference                         Registers        Where
+=================================  ===============  ===========================================
+next state changed                 33               u_regfile: s_axil_rdata[31:0], s_axil_rresp[1]
+added                              66               u_event_counters: two counters of 32 bits
+                                                    and their two event registers
+removed                            0                none
+outputs and slice inputs changed   0                none
+=================================  ===============  ===========================================
+
+The patch copies the synthesized fan-in of each changed and added
+register back to registers, ports, slice pins and the named kit cells of
+the reset synchronizers. It holds 1,136 cells: 66 scan flops, 14 input
+buffers that take the read address, arvalid and egr_ready from their ports
+without loading the 1.0 buffer trees, and 1,056 logic cells, which give
+the new read-data selection and the counters. The 1,034 cells of the 1.0
+read-data selection and VERSION constant read nothing afterwards and are
+removed.
+
+The new registers are scan flops on core_clk. They hang on the leaf
+buffers below one clock buffer of the level above the leaves, at most six
+on a leaf, so that the counters' carry chains see the clock tree shared
+down to that buffer. They are stitched into chain 2, ahead of
+u_event_counters.count_results[75], which makes chain 2 11,789 flops
+long.
+
+19.3 Targets
+------------
+
+The ECO has targets of its own on the figures that sign-off gives for
+its frozen table against the 1.0 layout. They are set from the netlist
+difference and listed in the following table. The nets that the patch
+connects to are its 1,136 output nets, the 1,238 nets of the 1.0 netlist
+that it reads and the 33 data inputs that it takes over, 2,407 in all.
+
+==============  =========  ===========================================================
+Figure          Limit      Reason
+==============  =========  ===========================================================
+cells_removed   1,034      the swept cells of the 1.0 read-data selection and VERSION
+cells_moved     0          no 1.0 cell may move
+cells_added     1,420      the 1,136 cells of the patch, with at most a quarter more
+                           for the buffers of repair
+nets_rerouted   4,800      twice the 2,407 nets that the patch connects to, for the
+                           neighbours that the router moves
+==============  =========  ===========================================================
+
+The frozen table keeps the ports, pins, pin order, outline and the place
+of every 1.0 cell, with the swept cells as its only exceptions. Both 1.0
+configurations are signed off in the same run as the ECO's.

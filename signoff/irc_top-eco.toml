@@ -94,3 +94,27 @@ hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement, the patch's registers join a core_clk chain, and the top's core_clk chains run on through the slices' chains; the RTL ties scan_out and the slices' scan_in low"
+
+# ----------------------------------------------------------------------------
+# Targets of the ECO
+# ----------------------------------------------------------------------------
+
+# Set from the netlist difference (specification, section 19.3): the swept
+# cells of the old read-data selection, no 1.0 cell moved, the patch's cells
+# with at most a quarter more for repair, and at most twice the nets that
+# the patch connects to
+[[goal]]
+figure = "cells_removed"
+max    = 1034
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 1420
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 4800
