@@ -358,7 +358,7 @@ TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps \
                  bump-sources eco-final
 SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch
-OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco flat-timing
+OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco eco-diff-selftest flat-timing
 
 define run_steps
 	@passed=0; failed=0; \
@@ -396,11 +396,13 @@ signoff-run-top:
 signoff-run-eco:
 	$(SIGNOFF) run signoff/irc_top-eco.toml $(SIGNOFF_FLAGS)
 
-# Two runs side by side, as memory allows: the slice's first, since both
-# tops judge its GDS by its run, then the ECO's in its place. Each runs to
-# its end.
+# The slice's run first: a top's run looks for it when it starts, to judge
+# the slice's GDS. Then both tops side by side, as memory allows. Each runs
+# to its end.
 signoff-runs:
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-slice signoff-run-top signoff-run-eco
+	$(MAKE) --no-print-directory signoff-run-slice; status=$$?; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run-top signoff-run-eco || status=1; \
+	exit $$status
 
 signoff-release:
 	$(SIGNOFF) run signoff/irc_slice.toml --release --out $(RELEASE_RUNS)/irc_slice

@@ -176,3 +176,33 @@ $(HANDOFF_DIR)/$(ECO_NAME)/lef_check.txt: $(HANDOFF_DIR)/irc_top/irc_top.lef $(H
 
 handoff: $(HANDOFF_DIR)/$(ECO_NAME)/manifest.csv $(HANDOFF_DIR)/$(ECO_NAME)/lef_check.txt
 handoff-check: $(HANDOFF_DIR)/$(ECO_NAME)/timing_check.txt
+
+# The difference must stop the stage on a change outside the allowed
+# instances: here the event counters are left out of them.
+.PHONY: eco-diff-selftest
+
+eco-diff-selftest: $(ECO_BUILD)/patch/patch.tcl
+	@mkdir -p $(ECO_BUILD)/selftest
+	@if $(PYTHON) scripts/eco_diff.py --routed $(call eco_results,irc_top)/6_final.v \
+	    --synth $(ECO_BUILD)/synth/irc_top.v --reference $(TOP_SYNTH)/irc_top.v \
+	    --liberty $(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(KIT_LIBS)) \
+	    --block irc_slice=rtl/slice/irc_slice.sv --allowed u_regfile \
+	    --out $(ECO_BUILD)/selftest/patch.json --report $(ECO_BUILD)/selftest/difference.txt \
+	    > $(ECO_BUILD)/selftest/run.log 2>&1; then \
+	  echo "eco_diff.py passed registers added outside the allowed instances"; exit 1; \
+	else \
+	  grep "^FAIL" $(ECO_BUILD)/selftest/difference.txt; \
+	  echo "eco_diff.py fails on registers added outside the allowed instances, as it should"; \
+	fi
+
+# Clock arrival at the port registers of the 1.1 top, one session a corner
+.PHONY: eco-port-clocks
+
+$(ECO_FINAL)/port_clocks_%.txt: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/scripts/port_clocks.tcl $(FLOW_DIR)/scripts/clock_arrival.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	$(call orfs,irc_top) run RUN_SCRIPT=$(FLOW_DIR)/scripts/port_clocks.tcl RUN_LOG_NAME_STEM=6_port_clocks_$* \
+	  STAGE=6_final FLOW_VARIANT=$(ECO_VARIANT) CORNERS=$* PORT_CLOCKS_FILE=$@
+	test -s $@
+
+eco-port-clocks: $(foreach corner,$(PORT_CLOCK_CORNERS),$(ECO_FINAL)/port_clocks_$(corner).txt)
