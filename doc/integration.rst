@@ -584,10 +584,100 @@ The following limits apply to the delivered block.
   cycle at the ingress crossing, which no simulation shows.
 * The hand-off read-back compares with the layout tool's timer, which
   reads the top's worst setup slack at SS as 3.6 ps where the sign-off
-  command reads 36.2 ps on the same layout (run R09). The sign-off
-  figures are the ones that the block is signed off at.
+  command reads 36.2 ps on the same layout (run R09). The two timers
+  differ only at outputs whose delay counts from a reference register,
+  and the hand-off SDC carries the layout tool's more pessimistic reading
+  of those outputs, so a chip-level timer reading the views sees 3.8 ps at
+  scan_out[7] at SS (run R10, section 11.4). The sign-off figures are the
+  ones that the block is signed off at.
 * Three slice mutants and one top mutant of the sign-off command's draw
   are not caught by the sign-off bench. Slice mutant 9 (cred_paired two
   cycles early) is caught by the port bench, make bench-ports, and
   mutants 90, 95 and 99 change no output, as make mutant-proofs,
   mutant-proofs-90 and mutant-proofs-99 prove.
+
+
+11 Release 1.1
+==============
+
+11.1 Change
+-----------
+
+Release 1.1 adds the counters EGRESS_STALL (0x048) and INGRESS_HOLD
+(0x04C) and reads 0x00010001 from VERSION (Farmington-IRC Interface
+Specification, section 6). It was made as an ECO on the routed 1.0 top
+(Farmington-IRC Specification, section 19). The slices, the top's ports,
+pins, outline and supply grid and the place of every 1.0 cell are those of
+release 1.0, so the floorplan, the supply bumps, the power-up and reset
+behaviour and the test protocol of sections 1 to 9 stand unchanged.
+
+11.2 Hand-off views
+-------------------
+
+make handoff writes the 1.1 top's views beside 1.0's, into
+build/handoff/irc_top-eco/, under the design's name irc_top and with the
+files of section 2. Its LEF must equal release 1.0's, which make handoff
+checks byte for byte. The read-back of every mode and corner is described
+in section 2, and the 1.1 views read back within 0.001 ps in every mode
+and corner (run R11).
+
+11.3 Clocks and scan
+--------------------
+
+The 66 new registers are on core_clk and hang on 12 leaf buffers of the
+1.0 tree, below one buffer of the level above, so the tree itself is that
+of release 1.0. The clock report of the final layouts (make irc_top-clocks
+and make eco-clocks) gives the following core_clk figures at the
+registers of the top.
+
+=======  =========  ======================  ===========  ======================  ===========
+Release  Registers  SS min / mean / max      SS skew     FF min / mean / max      FF skew
+                    (ps)                    (ps)         (ps)                    (ps)
+=======  =========  ======================  ===========  ======================  ===========
+1.0      5,924      485.8 / 504.7 / 512.4   26.5         268.7 / 277.2 / 289.9   21.3
+1.1      5,990      486.2 / 505.5 / 518.3   32.1         268.8 / 277.7 / 290.8   21.9
+=======  =========  ======================  ===========  ======================  ===========
+
+Both stay within the report's limit of 58.1 ps. The port registers of
+section 3 are unchanged but for egr_ready, which now also reaches the
+register that samples a stall, so its first registers are 154 with 502.2 /
+503.8 / 514.3 ps at SS and 270.2 / 271.8 / 288.1 ps at FF (make
+eco-port-clocks). The latest outputs leave 809.1 ps (egr_data[19]), 890.1
+ps (s_axil_rdata[21]) and 700.3 ps (s_axis_tready) after their clock pins
+at SS.
+
+The new registers are stitched into chain 2, between the chain's earlier
+flops and u_event_counters.count_results[169], so chain 2 holds 807 top
+flops and is 11,789 flops long. Every other chain keeps its 1.0 length
+(section 8). In shift order from scan_in[2], the new registers are the
+following, where EGRESS_STALL[n] and INGRESS_HOLD[n] are bit n of the
+counters and the other two are their event registers::
+
+    EGRESS_STALL[0]    INGRESS_HOLD[0]    INGRESS_HOLD[17]   INGRESS_HOLD[16]   EGRESS_STALL[17]   INGRESS_HOLD[18]
+    INGRESS_HOLD[19]   EGRESS_STALL[29]   INGRESS_HOLD[30]   INGRESS_HOLD[20]   EGRESS_STALL[22]   EGRESS_STALL[25]
+    EGRESS_STALL[21]   INGRESS_HOLD[25]   INGRESS_HOLD[29]   EGRESS_STALL[31]   INGRESS_HOLD[31]   EGRESS_STALL[30]
+    INGRESS_HOLD[27]   INGRESS_HOLD[28]   INGRESS_HOLD[26]   EGRESS_STALL[26]   EGRESS_STALL[27]   EGRESS_STALL[24]
+    INGRESS_HOLD[23]   INGRESS_HOLD[24]   EGRESS_STALL[23]   INGRESS_HOLD[21]   EGRESS_STALL[18]   EGRESS_STALL[19]
+    EGRESS_STALL[20]   INGRESS_HOLD[22]   EGRESS_STALL[28]   EGRESS_STALL[13]   INGRESS_HOLD[13]   INGRESS_HOLD[14]
+    egress_stall_q     INGRESS_HOLD[1]    INGRESS_HOLD[6]    ingress_hold_q     EGRESS_STALL[14]   EGRESS_STALL[15]
+    INGRESS_HOLD[15]   EGRESS_STALL[16]   INGRESS_HOLD[2]    EGRESS_STALL[2]    EGRESS_STALL[5]    INGRESS_HOLD[3]
+    INGRESS_HOLD[7]    EGRESS_STALL[10]   INGRESS_HOLD[10]   EGRESS_STALL[9]    EGRESS_STALL[11]   INGRESS_HOLD[11]
+    EGRESS_STALL[8]    INGRESS_HOLD[8]    EGRESS_STALL[7]    INGRESS_HOLD[9]    INGRESS_HOLD[4]    EGRESS_STALL[6]
+    INGRESS_HOLD[5]    EGRESS_STALL[1]    EGRESS_STALL[3]    EGRESS_STALL[4]    EGRESS_STALL[12]   INGRESS_HOLD[12]
+
+11.4 Timing seen from the chip
+------------------------------
+
+The layout tool, which writes the hand-off constraints and reads them
+back, and the sign-off timer read every input path of the top alike but
+differ at outputs whose delay counts from a reference register. The
+layout tool takes the early clock arrival at the reference register and
+credits the pessimism of the shared clock path, while the sign-off timer
+takes the late arrival and credits none. At scan_out[7] the two readings
+differ by 48.2 ps, of which the +-5% derates of the functional constraints
+give 33.5 ps (run R10). The hand-off SDC resolves every port budget with
+the layout tool's reading, so a chip-level timer that reads the 1.0
+netlist, SPEF and SDC of the top at SS sees 3.8 ps of setup slack at
+scan_out[7], and 10.0 ps on the SS Liberty view, where sign-off reads
+51.8 ps at that output and 36.2 ps at the worst path of the block.
+scan_out[7] is static in functional operation.

@@ -1076,7 +1076,7 @@ The new registers are scan flops on core_clk. They hang on the leaf
 buffers below one clock buffer of the level above the leaves, at most six
 on a leaf, so that the counters' carry chains see the clock tree shared
 down to that buffer. They are stitched into chain 2, ahead of
-u_event_counters.count_results[75], which makes chain 2 11,789 flops
+u_event_counters.count_results[169], which makes chain 2 11,789 flops
 long.
 
 19.3 Targets

@@ -206,3 +206,9 @@ $(ECO_FINAL)/port_clocks_%.txt: $(ECO_RESULTS)/6_final.gds $(FLOW_DIR)/scripts/p
 	test -s $@
 
 eco-port-clocks: $(foreach corner,$(PORT_CLOCK_CORNERS),$(ECO_FINAL)/port_clocks_$(corner).txt)
+
+# The 1.1 top's picture for the README
+doc-images: doc/images/irc_top-eco.png
+
+doc/images/irc_top-eco.png: $(ECO_BUILD)/irc_top_final.png
+	convert $< -resize 800x -colors 256 $@
