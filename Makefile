@@ -396,12 +396,14 @@ signoff-run-top:
 signoff-run-eco:
 	$(SIGNOFF) run signoff/irc_top-eco.toml $(SIGNOFF_FLAGS)
 
-# The slice's run first: a top's run looks for it when it starts, to judge
-# the slice's GDS. Then both tops side by side, as memory allows. Each runs
-# to its end.
+# One run at a time, each to its end. The slice's comes first, since a
+# top's run looks for it when it starts to judge the slice's GDS. Two top
+# runs side by side outgrew the machine's 47 GB, and the kernel killed one.
 signoff-runs:
-	$(MAKE) --no-print-directory signoff-run-slice; status=$$?; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run-top signoff-run-eco || status=1; \
+	status=0; \
+	for run in signoff-run-slice signoff-run-top signoff-run-eco; do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
+	done; \
 	exit $$status
 
 signoff-release:
