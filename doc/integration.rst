@@ -631,7 +631,7 @@ and make eco-clocks) gives the following core_clk figures at the
 registers of the top.
 
 =======  =========  ======================  ===========  ======================  ===========
-Release  Registers  SS min / mean / max      SS skew     FF min / mean / max      FF skew
+Release  Registers  SS min / mean / max     SS skew      FF min / mean / max     FF skew
                     (ps)                    (ps)         (ps)                    (ps)
 =======  =========  ======================  ===========  ======================  ===========
 1.0      5,924      485.8 / 504.7 / 512.4   26.5         268.7 / 277.2 / 289.9   21.3

@@ -26,3 +26,17 @@ irc_top,setup_slack_ns,0.036174
 irc_top,synth_cells,27836
 irc_top,timed_endpoints,37457
 irc_top,wire_length_um,493064
+irc_top-eco,bench_rb_interval_cycles,168
+irc_top-eco,cell_area_um2,6644.16
+irc_top-eco,core_area_um2,29568.2
+irc_top-eco,die_area_um2,169048
+irc_top-eco,excepted_endpoints,1180
+irc_top-eco,exceptions,18
+irc_top-eco,hold_slack_ns,0.015168
+irc_top-eco,max_delays_ns,3.72257
+irc_top-eco,period_ns,1.16257
+irc_top-eco,power_mw,285.41
+irc_top-eco,setup_slack_ns,0.0294
+irc_top-eco,synth_cells,28428
+irc_top-eco,timed_endpoints,37721
+irc_top-eco,wire_length_um,503553
