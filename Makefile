@@ -20,12 +20,14 @@ include tools/tools.mk
 # RTL
 # ----------------------------------------------------------------------------
 
-# Packages first, then the modules of each level.
+# Packages first, then the modules of each level. RTL_DIR names another
+# copy of the sources, such as the derivative's patched one.
+RTL_DIR    ?= rtl
 packages   = $(sort $(wildcard $(1)/*_pkg.sv))
 modules    = $(filter-out %_pkg.sv,$(sort $(wildcard $(1)/*.sv)))
-COMMON_RTL := $(call packages,rtl/common) $(call modules,rtl/common)
-SLICE_RTL  := $(COMMON_RTL) $(call packages,rtl/slice) $(call modules,rtl/slice)
-TOP_RTL    := $(SLICE_RTL) $(call packages,rtl/top) $(call modules,rtl/top)
+COMMON_RTL := $(call packages,$(RTL_DIR)/common) $(call modules,$(RTL_DIR)/common)
+SLICE_RTL  := $(COMMON_RTL) $(call packages,$(RTL_DIR)/slice) $(call modules,$(RTL_DIR)/slice)
+TOP_RTL    := $(SLICE_RTL) $(call packages,$(RTL_DIR)/top) $(call modules,$(RTL_DIR)/top)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -231,7 +233,7 @@ $(CELL_MODELS): $(KIT_MODELS)
 	mv $@.new $@
 
 # The bench, its runs and the clock period come from the top's design file.
-DESIGN_TOP   := designs/irc_top.json
+DESIGN_TOP   ?= designs/irc_top.json
 design_value  = $(shell $(PYTHON) -c 'import glob, json; d = json.load(open("$(DESIGN_TOP)")); b = d["bench"]; print($(1))')
 BENCH_RUNS   := $(if $(wildcard $(DESIGN_TOP)),$(shell seq 1 $(call design_value,len(b["plusargs"]))))
 BENCH_FILES   = $(call design_value," ".join(d["files"] + sorted(set(glob.glob("models/*.sv")) - set(d["files"])) + b["files"]))
@@ -270,7 +272,7 @@ check-withdrawn: $(SLICE_SYNTH)/irc_slice.v $(TOP_SYNTH)/irc_top.v
 LAYOUT_NETLISTS = $(foreach level,irc_slice irc_top,$(BUILD)/$(level)/synth/$(level).v \
                     $(call results,$(level))/3_place.v $(call results,$(level))/6_final.v \
                     $(call eco_results,$(level))/6_final.v) \
-                  $(BUILD)/irc_top-eco/synth/irc_top.v $(BUILD)/irc_top-eco/final/irc_top.v
+                  $(if $(DUAL_INNER),,$(BUILD)/irc_top-eco/synth/irc_top.v $(BUILD)/irc_top-eco/final/irc_top.v)
 
 check-withdrawn-layout:
 	@for netlist in $(LAYOUT_NETLISTS); do \
@@ -317,7 +319,7 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice eco-check-patch eco-quick unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
+CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
             check-withdrawn check-withdrawn-selftest
 
 ci:
@@ -356,8 +358,9 @@ TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
 SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps \
-                 bump-sources eco-final
-SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch
+                 bump-sources eco-final dual-build
+SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch \
+                 dual-check-patch dual-own
 OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco eco-diff-selftest flat-timing
 
 define run_steps
@@ -396,12 +399,13 @@ signoff-run-top:
 signoff-run-eco:
 	$(SIGNOFF) run signoff/irc_top-eco.toml $(SIGNOFF_FLAGS)
 
-# One run at a time, each to its end. The slice's comes first, since a
-# top's run looks for it when it starts to judge the slice's GDS. Two top
-# runs side by side outgrew the machine's 47 GB, and the kernel killed one.
+# One run at a time, each to its end, release 1.x first and then the
+# derivative. A slice's run comes before its top's, since a top's run looks
+# for it when it starts to judge the slice's GDS. Two top runs side by side
+# outgrew the machine's 47 GB, and the kernel killed one.
 signoff-runs:
 	status=0; \
-	for run in signoff-run-slice signoff-run-top signoff-run-eco; do \
+	for run in signoff-run-slice signoff-run-top signoff-run-eco signoff-run-slice-dual signoff-run-top-dual; do \
 	  $(MAKE) --no-print-directory $$run || status=1; \
 	done; \
 	exit $$status
@@ -638,3 +642,9 @@ handoff-broken:
 # ----------------------------------------------------------------------------
 
 include eco/eco.mk
+
+# ----------------------------------------------------------------------------
+# Release 2.0
+# ----------------------------------------------------------------------------
+
+include dual/dual.mk

@@ -1102,3 +1102,61 @@ nets_rerouted   4,800      twice the 2,407 nets that the patch connects to, for 
 The frozen table keeps the ports, pins, pin order, outline and the place
 of every 1.0 cell, with the swept cells as its only exceptions. Both 1.0
 configurations are signed off in the same run as the ECO's.
+
+
+20 Release 2.0
+==============
+
+20.1 Change
+-----------
+
+Release 2.0 is a derivative that serves all 16 carriers of section 3, two
+in every slice. It is built with NUM_CMUL = 2, and its interfaces, port
+names, pin sides, clocks, modes and targets are those of release 1.1. The
+changes against release 1.1 are listed in the following table. They are a
+patch that is applied to a copy of the release 1.1 sources (the 1.0 files
+with the 1.1 patch), so that releases 1.0 and 1.1 are rebuilt from
+unchanged files.
+
+=================  ===================================================================
+Unit               Change
+=================  ===================================================================
+irc_slice          NUM_CMUL defaults to 2
+register file      VERSION reads 0x00020000, and CARRIER_MAP1 resets to 0xFEDCBA98, so
+                   that carrier c + 8 is served by slice c as carrier c is
+testbench          16 carriers mapped, the interval limit of two carriers, the latency
+                   table of section 20.6, VERSION and the reset map, and the runs of
+                   two carriers per slice
+=================  ===================================================================
+
+The levels are signed off as irc_slice-dual and irc_top-dual. At reset,
+carriers c and c + 8 are both served by slice c, for c = 0 to 7.
+
+20.2 Throughput
+---------------
+
+With two carriers a slice has 225.05 / 2 = 112.5 cycles per RB, and the
+limit of 104 cycles keeps 8% of it as spare. At NUM_CMUL = 2 the LDL engine
+starts an RB every 91 cycles and takes 105 cycles from start to done
+(section 7.2), 13 cycles within the limit. The figure rb_interval_cycles
+is measured by the derivative's workload run, which offers all 16
+carriers at the ingress's full rate, and must not exceed 104.
+
+The header decode sends one record every four cycles, so the broadcast
+bus can carry one record per site of one slice every 4 x 16 = 64 cycles
+when all 16 carriers are offered at the full rate. The engine and not the
+bus then sets the interval.
+
+20.3 Inter-site skew
+--------------------
+
+The two records of one pair (one carrier, RB and group) may reach the
+ingress up to 4 us apart, 3,441 cycles, counted between the ingress
+arrivals of the two records themselves. A difference of carrier order
+between the sites counts against this bound. With site A sending carriers
+0 to 15 in each RB and site B 15 to 0, for example, carrier 0's records
+are 15 record times further apart than carrier 15's, so the bound is
+reached by carrier 0's pair while the sites' record streams are fewer
+than 4 us apart. A pair whose records arrive more than 3,441 cycles apart
+can be dropped by age (section 9.3), and so can any other record that is
+held back behind it. The bound holds for every release.

@@ -1,0 +1,111 @@
+# =============================================================================
+# dual.mk  --  release 2.0, the two-carrier derivative (NUM_CMUL = 2)
+# =============================================================================
+
+# The derivative's sources are the release 1.1 sources (rtl/ and tb/ with the
+# 1.1 patch) with the derivative's patch on top, in a copy of their own. Its
+# levels are built by this very Makefile in a build folder of their own
+# (build/dual), so that the 1.x databases and the derivative's share every
+# script and setting and differ only in the sources.
+
+ifndef DUAL_INNER
+
+DUAL_PATCH  := dual/release-2.0.patch
+DUAL_BUILD  := $(BUILD)/dual
+DUAL_SOURCE := $(DUAL_BUILD)/src
+DUAL_RUNS   := $(SIGNOFF_RUNS)
+DUAL_LEVELS := irc_slice-dual irc_top-dual
+
+# A make in the derivative's build: $(DUAL_MAKE) TARGETS
+DUAL_MAKE = $(MAKE) --no-print-directory BUILD=$(DUAL_BUILD) RTL_DIR=$(DUAL_SOURCE)/rtl DUAL_INNER=1 \
+              DESIGN_TOP=designs/irc_top-dual.json SLICE_RUN=$(DUAL_RUNS)/irc_slice-dual \
+              TOP_RUN=$(DUAL_RUNS)/irc_top-dual HANDOFF_DIR=$(BUILD)/handoff/dual HANDOFF_RUNS=$(DUAL_RUNS)
+
+.PHONY: dual-source dual-check-patch dual-quick dual-build dual-signoff-runs dual-own dual-release \
+        signoff-run-slice-dual signoff-run-top-dual
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+
+$(DUAL_SOURCE)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_PATCH) $(DUAL_PATCH) rtl/*/* tb/*; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(DUAL_SOURCE)/applied: $(DUAL_SOURCE)/inputs.sha256
+	rm -rf $(DUAL_SOURCE)/rtl $(DUAL_SOURCE)/tb
+	mkdir -p $(DUAL_SOURCE)
+	cp -r rtl tb $(DUAL_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(DUAL_SOURCE) < $(ECO_PATCH)
+	patch -p1 --no-backup-if-mismatch -d $(DUAL_SOURCE) < $(DUAL_PATCH)
+	git diff --no-index --stat rtl $(DUAL_SOURCE)/rtl > $@.new || true
+	git diff --no-index --stat tb $(DUAL_SOURCE)/tb >> $@.new || true
+	mv $@.new $@
+
+dual-source: $(DUAL_SOURCE)/applied
+
+# Both patches must apply in order, exactly, with no fuzz or offset.
+dual-check-patch:
+	rm -rf $(DUAL_BUILD)/patch_check
+	mkdir -p $(DUAL_BUILD)/patch_check
+	cp -r rtl tb $(DUAL_BUILD)/patch_check/
+	{ patch -p1 -F 0 -d $(DUAL_BUILD)/patch_check < $(ECO_PATCH) && \
+	  patch -p1 -F 0 -d $(DUAL_BUILD)/patch_check < $(DUAL_PATCH); } | tee $(DUAL_BUILD)/patch_check/patch.log
+	@if grep -E "offset|fuzz|FAILED|malformed" $(DUAL_BUILD)/patch_check/patch.log; then \
+	  echo "the patches do not apply to the 1.0 files as written"; exit 1; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Any target of this Makefile in the derivative's build: make dual-TARGET
+# -----------------------------------------------------------------------------
+
+dual-%: $(DUAL_SOURCE)/applied FORCE
+	$(DUAL_MAKE) $*
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Layout of both levels to GDS, the slice's views and the top's bump sources
+DUAL_BUILD_STEPS := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final \
+                    irc_top-bumps bump-sources
+
+dual-build: $(DUAL_SOURCE)/applied
+	$(DUAL_MAKE) $(DUAL_BUILD_STEPS)
+
+# The lock, design and bench checks of both configurations, on the patched
+# sources alone
+dual-quick: $(DUAL_SOURCE)/applied
+	status=0; \
+	$(SIGNOFF) run signoff/irc_slice-dual.toml --only lock,design,bench --out $(BUILD)/signoff/quick_slice_dual || status=1; \
+	$(SIGNOFF) run signoff/irc_top-dual.toml --only lock,design,bench --out $(BUILD)/signoff/quick_top_dual || status=1; \
+	exit $$status
+
+signoff-run-slice-dual:
+	$(SIGNOFF) run signoff/irc_slice-dual.toml $(SIGNOFF_FLAGS)
+
+signoff-run-top-dual:
+	$(SIGNOFF) run signoff/irc_top-dual.toml $(SIGNOFF_FLAGS)
+
+# The slice's run first, as for release 1.x, one run at a time
+dual-signoff-runs:
+	status=0; \
+	for run in signoff-run-slice-dual signoff-run-top-dual; do \
+	  $(MAKE) --no-print-directory $$run || status=1; \
+	done; \
+	exit $$status
+
+# The project's own checks of the derivative's layouts, each run after a
+# failure
+DUAL_OWN_STEPS := check-targets xcheck scan-slice scan-top flat-timing signoff-scripts check-withdrawn-layout \
+                  check-floorplan
+
+dual-own: $(DUAL_SOURCE)/applied
+	$(call run_steps,$(addprefix dual-,$(DUAL_OWN_STEPS)))
+
+dual-release:
+	$(SIGNOFF) run signoff/irc_slice-dual.toml --release --out $(RELEASE_RUNS)/irc_slice-dual
+	$(SIGNOFF) run signoff/irc_top-dual.toml --release --out $(RELEASE_RUNS)/irc_top-dual
+
+endif
