@@ -247,12 +247,14 @@ bench-%: $(DESIGN_TOP) $(CELL_MODELS) FORCE
 
 # The same runs around a wrapper that also checks slice ports, which the
 # sign-off bench may not reach.
-PORT_BENCH := tests/ports/irc_tb_ports.sv
+PORT_BENCH ?= tests/ports/irc_tb_ports.sv
+PORT_TOP   ?= irc_tb_ports
+PORT_LOGS  ?= $(BUILD)/tests/ports
 
 bench-ports: $(DESIGN_TOP) $(addprefix bench-ports-,$(BENCH_RUNS))
 
 bench-ports-%: $(DESIGN_TOP) $(CELL_MODELS) FORCE
-	$(call bench_run,irc_tb_ports,$(CELL_MODELS) $(BENCH_FILES) $(PORT_BENCH),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(BUILD)/tests/ports/run$*.log)
+	$(call bench_run,$(PORT_TOP),$(CELL_MODELS) $(BENCH_FILES) $(PORT_BENCH),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(PORT_LOGS)/run$*.log)
 
 test: unit bench bench-ports
 
@@ -319,7 +321,7 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
+CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick dual-bench-ports dual-bench-credits unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
             check-withdrawn check-withdrawn-selftest
 
 ci:

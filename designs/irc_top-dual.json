@@ -91,7 +91,8 @@
       "+test=events +seed=8",
       "+test=backpressure +seed=9",
       "+test=config +seed=10",
-      "+test=stall_counters +seed=11"
+      "+test=stall_counters +seed=11",
+      "+test=two_carriers +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,6 +64,19 @@ dual-%: $(DUAL_SOURCE)/applied FORCE
 	$(DUAL_MAKE) $*
 
 # -----------------------------------------------------------------------------
+# Benches around the sign-off bench
+# -----------------------------------------------------------------------------
+
+# The credit and stall checks read the slices' ports, which the sign-off
+# bench may not, so they stand in a wrapper of their own around the same
+# runs, as the slice 0 port check of release 1.x does.
+.PHONY: dual-bench-credits
+
+dual-bench-credits: $(DUAL_SOURCE)/applied
+	$(DUAL_MAKE) PORT_BENCH=tests/dual/irc_tb_credits.sv PORT_TOP=irc_tb_credits \
+	  PORT_LOGS=$(DUAL_BUILD)/tests/credits bench-ports
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -107,5 +120,15 @@ dual-own: $(DUAL_SOURCE)/applied
 dual-release:
 	$(SIGNOFF) run signoff/irc_slice-dual.toml --release --out $(RELEASE_RUNS)/irc_slice-dual
 	$(SIGNOFF) run signoff/irc_top-dual.toml --release --out $(RELEASE_RUNS)/irc_top-dual
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+doc-images: doc/images/irc_top-dual.png
+
+doc/images/irc_top-dual.png: $(DUAL_SOURCE)/applied
+	$(DUAL_MAKE) $(DUAL_BUILD)/irc_top/irc_top_final.png
+	convert $(DUAL_BUILD)/irc_top/irc_top_final.png -resize 800x -colors 256 $@
 
 endif
