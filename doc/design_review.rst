@@ -9,7 +9,8 @@ The plan of Farmington-IRC was reviewed before design work began, from the
 requirements and the plan alone. Each finding was worked through a
 concrete case, checked against the plan and the kit, and the plan was
 corrected before the RTL was written. A second review of the corrected
-plan found five further cases. This document keeps the result.
+plan found five further cases, and a review of the release 2.0 plan three
+more. This document keeps the result.
 Each finding names the testbench run or sign-off check that covers it.
 The testbench runs are named by their plusargs (+test=NAME).
 
@@ -109,3 +110,32 @@ S5    A write of DIAG_LOAD or SKETCH_SCALE in the       fixed     A slice sample
       and new settings.                                                                                             setting.
 ====  ================================================  ========  ================================================  ================================================
 
+
+4 Review of Release 2.0
+=======================
+
+The plan of the two-carrier derivative (specification, section 20) was
+reviewed from the requirements and the plan alone. The findings are listed
+in the following table.
+
+====  ================================================  ========  ================================================  ================================================
+No.   Failing case                                      Severity  Fix, or reason for none                           Covered by
+====  ================================================  ========  ================================================  ================================================
+D1    The plan gave the derivative's sizes (41,200 per  minor     The ceilings are stated as numbers: 82,400 per    The sign-off cells check of irc_slice-dual
+      slice, 28,000 of the top's own) beside "ceilings            slice (twice 41,200) and 56,900 of the top's own  (41,139 cells against 82,400) and irc_top-dual
+      of twice" them. Read as the ceilings, the slice             (twice the release 1.1 count).                    (top's own cells against 56,900), run R14.
+      fails at its first synthesis (41,206) and the top
+      at release 1.1's count (28,428).
+D2    Site A sends carriers 0 to 15 in each RB and      serious   The 4 us bound is the largest difference between  +test=pair_skew: opposite carrier orders, pair
+      site B 15 to 0, with B 4 us late. Carrier 0's               the ingress arrivals of the two records of one    differences up to 3,439 cycles, no drop and
+      partner arrives 3,651.6 cycles after it, beyond             pair, carrier order included, for every release   every result correct; then one carrier per slice
+      the 3,520-cycle age limit, so carriers 0 to 4               (interface specification, section 7.1;            pushed 430 cycles past the bound, exactly those
+      are dropped by age in every RB.                             specification, section 20.3).                     records dropped and counted per slice.
+D3    At two carriers a leading site at 4 us holds      serious   The peak slot and credit use is derived from the  +test=credit_peak at the bound with both carriers
+      30.6 records, and the credit loop holds each                RTL's credit timing (specification, section       of every slice at the mission rate, same order,
+      credit 100 to 180 cycles more, so the 32 slots              20.4). At the bound the leading site uses 31,     opposite order and back to back: peak credits
+      may have no spare. One more cycle of hold could             30 and 32 credits, and the oldest credit returns  per site printed, no drop and no stall expected.
+      stall the decode and age out good records.                  at least 62 cycles before it is needed, so no     The margin beyond the bound is listed as open.
+                                                                  record is lost and the decode never stalls. No
+                                                                  RTL change.
+====  ================================================  ========  ================================================  ================================================

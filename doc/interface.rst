@@ -233,11 +233,12 @@ Offset          Name             Access  Reset       From   Content
 ==============  ===============  ======  ==========  =====  =========================================================
 0x000           ID               RO      0x49524331  1.0    "IRC1"
 0x004           VERSION          RO      0x00010001  1.0    major version in [31:16], minor in [15:0] (0x00010000
-                                                            in release 1.0)
+                                                            in release 1.0, 0x00020000 in release 2.0)
 0x010           DIAG_LOAD        RW      0x00000000  1.0    [15:0] diagonal loading d, unsigned Q1.15
 0x014           SKETCH_SCALE     RW      0x00001000  1.0    [15:0] sketch scaling s, unsigned Q4.12 (1.0 at reset)
 0x020           CARRIER_MAP0     RW      0xFEDCBA98  1.0    carriers 0 to 7, nibble c at bits [4c+3:4c]
 0x024           CARRIER_MAP1     RW      0x00000000  1.0    carriers 8 to 15, nibble c-8 at bits [4(c-8)+3:4(c-8)]
+                                                            (reset 0xFEDCBA98 in release 2.0)
 0x030           COUNTER_CLEAR    WO      \-          1.0    writing 1 to bit 0 with wstrb[0] set clears every
                                                             counter, reads as 0
 0x040           DROP_MALFORMED   RO      0           1.0    records dropped as malformed
@@ -256,6 +257,8 @@ A carrier map nibble holds the enable in bit 3 and the slice number in
 bits [2:0]. At reset carriers 0 to 7 are enabled, carrier s going to
 slice s, and carriers 8 to 15 are not enabled. A slice serves one carrier
 at the full update rate (Farmington-IRC Specification, section 3).
+Release 2.0 serves two carriers in every slice, and at reset carrier s + 8
+goes to slice s as well (Farmington-IRC Specification, section 20).
 
 An access to an address that is not in the map, or that is not a
 multiple of 4, gets SLVERR, and a read of it returns 0. A write to a
@@ -287,6 +290,15 @@ s_axis_tready may be low in any cycle, and the source must hold a beat,
 its header and tlast until the beat is accepted. The ingress FIFO holds 8
 beats. tready falls when the FIFO is full, which happens when a record
 waits in the header decode for a credit of its slice and site.
+
+The two records of one pair (one carrier, RB and group, one from each
+site) must reach the ingress at most 4 us (3,441 core_clk cycles) apart,
+counted between the first beats of the two records themselves. The bound
+holds in every release. A difference of carrier order between the sites
+counts against it, so with opposite orders the sites' streams must stay
+closer than 4 us by the spread of the carriers within an RB. A record
+whose partner arrives later than that can be dropped by age and is counted
+in DROP_AGE (Farmington-IRC Specification, sections 9.3 and 20.3).
 
 7.2 Egress
 ----------

@@ -1160,3 +1160,176 @@ reached by carrier 0's pair while the sites' record streams are fewer
 than 4 us apart. A pair whose records arrive more than 3,441 cycles apart
 can be dropped by age (section 9.3), and so can any other record that is
 held back behind it. The bound holds for every release.
+
+20.4 Credits and slots at two carriers
+--------------------------------------
+
+A credit of the header decode is out from the cycle in which its record is
+sent on the broadcast bus until the slice's cred_free for that slot has
+passed the credit stages back to the decode. The loop is counted from the
+decode's go in cycle t, for a slice in column c (0 to 3). The north and
+south slices of a column share its broadcast and credit stages, so the row
+does not change any count.
+
+A record whose partner is already queued takes its slot at t + 2 + c and
+writes its last beat at t + 5 + c, where it is appended to its carrier
+queue. The examine stage selects the carrier at t + 6 + c and forms the
+pair at t + 9 + c, and the pair reader takes it at t + 10 + c if the joint
+load is idle. The last word is read eight cycles later, both slots are
+freed at the end of t + 19 + c, cred_free leaves the slice at t + 21 + c
+and reaches the decode at t + 22 + 2c, after c + 1 credit stages. The
+credit can be sent again at t + 23 + 2c, so the loop is 23 cycles in
+column 0 and 29 cycles in column 3. The decode adds one credit per slice
+and site in every cycle in which cred_free is high and takes one with
+every go, and it sends a record only while the count is not zero. The slot
+itself is held from t + 2 + c to t + 19 + c, so slot use never exceeds
+credit use.
+
+The pair reader waits for the joint load and not directly for the engine.
+The joint load accepts a pair only when idle and is busy for 72 cycles
+from the pair's take: eight cycles to store the words, one cycle of
+ld_ready and 60 steps to send the joint matrix. At the mission rate the
+engine's two contexts free in time in every case below, so the joint load
+never waits more than its single cycle for ld_ready, although II = 91
+serves both carriers. When both carriers of a slice pair within a few
+cycles, the second pair waits 65 to 68 cycles in the pair list and its
+records' loop grows to 91 cycles in column 0 and 97 cycles in column 3.
+The first pair's loop grows by up to 4 cycles when the other carrier's
+record is written during its read.
+
+The leading site's credit is out for the pair difference plus the lagging
+record's loop. A slice receives two records per site in every RB time of
+225.05 cycles, so the credit that a leading record needs is the one taken
+16 RB times (3,600.8 cycles) earlier for the same carrier. The decode
+never stalls while the pair difference plus the loop stays below 3,600.8
+cycles. The figures at the 4 us bound (3,441 cycles) are given in the
+following table, for column 3, the worst column, except in case (b), whose
+bound falls in column 0. Peak use is the largest number of credits or
+slots out at once, the record just sent included.
+
+=================================  ==========  ===========  ===========  ==========  ================
+Case                               Lagging     Leading      Peak slots,  Margin to   First stall at
+                                   loop        credit out   credits      a stall     pair difference
+=================================  ==========  ===========  ===========  ==========  ================
+(a) same order at both sites,      29          3,470        31 and 1     130         none before the
+carriers 112.5 cycles apart                                                          age limit
+(b) opposite orders (A 0 to 15,    23          3,464        30 and 1     137         none before the
+B 15 to 0)                                                                           age limit
+(c) both carriers back to back,    29 to 33,   3,538        32 and 2     62          3,504 to 3,508
+either order                       97
+=================================  ==========  ===========  ===========  ==========  ================
+
+Peak use is given for the leading and the lagging site. In case (b) the
+bound is reached only by carrier 0, and the pair of carrier 8 in the same
+slice is 225 cycles closer. Case (c) uses all 32 credits of the leading
+site from a pair difference of about 3,300 cycles, yet the oldest credit
+comes back 62 cycles before the next record of that slice and site needs
+it. These figures assume records at the mission spacing. Thirty-two
+records of one slice and site must span at least the pair difference plus
+the loop, 3,538 cycles in case (c) against 3,600.8 at the mission rate, so
+a site that sends a slice's records 1.7% faster than that over 4 us stalls
+the ingress.
+
+The margin of case (c) is set by the joint load's single record store,
+which keeps the second pair's slots for up to 68 cycles. A second record
+store in irc_joint_load.sv (two banks of the word registers and of the
+values latched with word 0, filled under one pointer and read under
+another, with pair_ready driven from a free bank) would take the second
+pair 10 cycles after the first and raise the margin to about 125 cycles,
+at a cost of about 1,100 flops. Release 2.0 keeps the single store,
+because no record is lost and no stall occurs at or within the bound.
+Returning a slot's credit when its pair is formed is not safe with 32
+slots, because pairs held by egress back-pressure would leave credits
+without slots.
+
+The testbench's run credit_peak measures the peak credit use of every
+slice and site at the bound in all three cases and fails on any drop or
+stall. The figures that it prints are given in section 20.7.
+
+20.5 Age limit and hold at two carriers
+---------------------------------------
+
+The age limit ends its work when the partner is queued, and the credit
+loop does not enter it. A head is found expired at an age of 3,521 cycles
+at the earliest, and it is dropped only if its partner is not queued when
+the examine stage selects the carrier a cycle later. The head was stamped
+2 + c cycles after its decode cycle and the partner is queued 6 + c cycles
+after its own (7 + c when its append waits), so AGE_LIMIT = 3,520 covers a
+difference of 3,517 cycles between the two decode cycles, 76 cycles above
+the bound. The sweep can add up to 31 more cycles, which are not counted.
+A scratch testbench outside the repository, which swept the pair
+difference from 3,400 to 3,700 cycles, saw no age drop up to 3,517
+cycles. Without a stall the decode delays either record by at most the
+three cycles of a record in progress (none was seen), so the limit holds
+with at least 73 cycles to spare. In case (c) the credits run out at 3,504
+cycles, before the age limit, so a pair 63 cycles beyond the bound stalls
+the ingress of every slice instead of being dropped.
+
+The hold of section 9.3 is never raised at the bound. Beyond it, in case
+(c), the decode stalls on the leading site while the slice holds the other
+carrier's pair in its pair list, so cred_paired is high and bcast_hold
+freezes the arrival clocks although the stall comes from skew. The freeze
+cannot outlast the stall, because that pair frees a slot at each site when
+it is read, within one joint-load time of 72 cycles. While it lasts, no
+partner can reach any slice. A stall on a site whose slots are all
+unmatched still raises no hold, and a slice whose engine is held by egress
+back-pressure keeps its pairs in the pair list with cred_paired high, so
+no case was found in which the hold is missing.
+
+20.6 Latency
+------------
+
+The latency at NUM_CMUL = 2 is counted as in section 18. Its parts are
+those of section 18 except the LDL engine, whose last entry to done takes
+108 cycles in place of 180, since the schedule of NUM_CMUL = 2 is done 105
+cycles after its start in place of 177. With h = 0 the parts add up to
+211 - 2c to 212 - 2c cycles for a slice in column c. The figures are given
+in the following table, as ranges over all eight slices.
+
+===========================================  ============  ===========  ==========
+Release                                      First beat    Last beat    Source
+===========================================  ============  ===========  ==========
+1.0 and 1.1, NUM_CMUL = 1                    277 to 284    284 to 291   measured
+2.0, NUM_CMUL = 2                            205 to 212    212 to 219   measured
+===========================================  ============  ===========  ==========
+
+The release 2.0 figures were measured by the derivative's latency run,
+seeds 1 to 4, with 32 pairs sent one at a time, four to every slice. Seeds
+1, 2 and 4 gave 205 to 211 and 212 to 218 cycles, and seed 3 gave 205 to
+212 and 212 to 219. The testbench checks the whole range.
+
+20.8 Size and floorplan
+-----------------------
+
+Synthesis of the derivative's slice with the settings of release 1.x gave
+41,143 cells with the four macros and the clock gates, 10,849 of them
+registers, 1,747 more cells than the release 1.x slice (39,396). The top's
+own cells are 28,439. The sign-off limits of the derivative allow 82,400
+cells per slice and 56,900 of the top's own.
+
+The slice keeps the floorplan of section 15.1. Its cells take
+6,544 um^2 and its four macros 1,445 um^2, so at 53% start utilization
+and 1.5:1
+
+.. math::
+
+   (6{,}544 + 1{,}445) / 0.53 = 15{,}074\ \mu m^2 = 150.498 \times 100.170\ \mu m
+
+after rounding to the row height and the site width. With the 1.08 um
+ring the slice's die is 152.658 x 102.330 um (15,621 um^2), 2.7 x 1.6 um
+larger than release 1.x's. The macros stand in the same corners. The
+placer puts the second complex multiplier beside the first, on the far
+side of the matrix store from the aligner: the register centroids of the
+matrix store, the first and the second multiplier lie at (86, 28),
+(129, 31) and (109, 79) um in the placed slice of run R12.
+
+The top keeps the plan of section 15.2 and grows with the slice. Its die
+is 660.960 x 264.330 um (174,712 um^2):
+
+.. math::
+
+   660.96 \ge 4 \times 152.658 + 5 \times 10, \qquad 264.33 = 2 \times 102.33 + 43.47 + 2 \times 8.10
+
+Its channels are 10.07 um between columns and at the east and west edges,
+and 8.10 um at the north and south edges. The pin sides are those of
+section 15.2.
