@@ -122,20 +122,20 @@ in the following table.
 No.   Failing case                                      Severity  Fix, or reason for none                           Covered by
 ====  ================================================  ========  ================================================  ================================================
 D1    The plan gave the derivative's sizes (41,200 per  minor     The ceilings are stated as numbers: 82,400 per    The sign-off cells check of irc_slice-dual
-      slice, 28,000 of the top's own) beside "ceilings            slice (twice 41,200) and 56,900 of the top's own  (41,139 cells against 82,400) and irc_top-dual
-      of twice" them. Read as the ceilings, the slice             (twice the release 1.1 count).                    (top's own cells against 56,900), run R14.
-      fails at its first synthesis (41,206) and the top
-      at release 1.1's count (28,428).
-D2    Site A sends carriers 0 to 15 in each RB and      serious   The 4 us bound is the largest difference between  +test=pair_skew: opposite carrier orders, pair
-      site B 15 to 0, with B 4 us late. Carrier 0's               the ingress arrivals of the two records of one    differences up to 3,439 cycles, no drop and
-      partner arrives 3,651.6 cycles after it, beyond             pair, carrier order included, for every release   every result correct; then one carrier per slice
-      the 3,520-cycle age limit, so carriers 0 to 4               (interface specification, section 7.1;            pushed 430 cycles past the bound, exactly those
-      are dropped by age in every RB.                             specification, section 20.3).                     records dropped and counted per slice.
-D3    At two carriers a leading site at 4 us holds      serious   The peak slot and credit use is derived from the  +test=credit_peak at the bound with both carriers
-      30.6 records, and the credit loop holds each                RTL's credit timing (specification, section       of every slice at the mission rate, same order,
-      credit 100 to 180 cycles more, so the 32 slots              20.4). At the bound the leading site uses 31,     opposite order and back to back: peak credits
-      may have no spare. One more cycle of hold could             30 and 32 credits, and the oldest credit returns  per site printed, no drop and no stall expected.
-      stall the decode and age out good records.                  at least 62 cycles before it is needed, so no     The margin beyond the bound is listed as open.
-                                                                  record is lost and the decode never stalls. No
-                                                                  RTL change.
+      slice, 28,000 of the top's own) beside "ceilings            slice (twice 41,200) and 56,900 of the top's own  (41,139 cells against 82,400) and of irc_top-
+      of twice" them. Read as the ceilings, the slice             (twice the release 1.1 count).                    dual (its own cells against 56,900), run R14.
+      fails at its first synthesis (41,206) and the
+      top at release 1.1's count (28,428).
+D2    Site A sends carriers 0 to 15 in each RB and      serious   The 4 us bound is the largest difference between  +test=two_carriers: opposite carrier orders with
+      site B 15 to 0, with B 4 us late. Carrier 0's               the ingress arrivals of the two records of one    pair differences up to 3,439 cycles, no drop and
+      partner arrives 3,651.6 cycles after it, beyond             pair, carrier order included, for every release   every result correct; then one carrier of every
+      the 3,520-cycle age limit, so carriers 0 to 4               (interface specification, section 7.1, and        slice pushed 430 cycles past the bound, exactly
+      are dropped by age in every RB.                             specification, section 20.3).                     those records dropped and counted per slice.
+D3    At two carriers a leading site at 4 us holds      serious   The peak slot and credit use is derived from the  +test=two_carriers at the bound with both
+      30.6 records, and the credit loop holds each                RTL's credit timing (specification, section       carriers of every slice at the mission rate,
+      credit 100 to 180 cycles more, so the 32 slots              20.4). At the bound the leading site uses 31, 30  same order, opposite order and back to back, no
+      may have no spare. One more cycle of hold could             and 32 credits, and the oldest credit returns at  drop; the credit wrapper (make dual-bench-
+      stall the decode and age out good records.                  least 62 cycles before it is needed, so no        credits) prints the peak credits per site and
+                                                                  record is lost and the decode never stalls. No    fails on a stall. The thin margin beyond the
+                                                                  RTL change.                                       bound is listed as open.
 ====  ================================================  ========  ================================================  ================================================

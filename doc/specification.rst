@@ -1147,6 +1147,14 @@ bus can carry one record per site of one slice every 4 x 16 = 64 cycles
 when all 16 carriers are offered at the full rate. The engine and not the
 bus then sets the interval.
 
+The schedule of NUM_CMUL = 2 gives every matrix entry to one multiplier,
+which applies all of the entry's updates in the order of section 7.1, so
+the results are bit-exact to those of NUM_CMUL = 1 and to the reference
+model, which has no NUM_CMUL of its own. The LDL engine's unit test runs
+at NUM_CMUL = 2 against the model's vectors (make unit-ldl_engine): 160
+results with no error, 108 cycles from the last entry to done and an
+interval of 91.00 cycles.
+
 20.3 Inter-site skew
 --------------------
 
@@ -1155,11 +1163,11 @@ ingress up to 4 us apart, 3,441 cycles, counted between the ingress
 arrivals of the two records themselves. A difference of carrier order
 between the sites counts against this bound. With site A sending carriers
 0 to 15 in each RB and site B 15 to 0, for example, carrier 0's records
-are 15 record times further apart than carrier 15's, so the bound is
-reached by carrier 0's pair while the sites' record streams are fewer
-than 4 us apart. A pair whose records arrive more than 3,441 cycles apart
-can be dropped by age (section 9.3), and so can any other record that is
-held back behind it. The bound holds for every release.
+are 15 record times further apart than the two sites' streams, and
+carrier 15's 15 record times closer, so the bound is reached by carrier
+0's pair while the streams are less than 4 us apart. The age limit of section 9.3 keeps 79 cycles beyond the
+bound for the credit loop, and a record whose partner arrives later than
+that is dropped by age and counted. The bound holds for every release.
 
 20.4 Credits and slots at two carriers
 --------------------------------------
@@ -1228,15 +1236,19 @@ it. These figures assume records at the mission spacing. Thirty-two
 records of one slice and site must span at least the pair difference plus
 the loop, 3,538 cycles in case (c) against 3,600.8 at the mission rate, so
 a site that sends a slice's records 1.7% faster than that over 4 us stalls
-the ingress.
+the ingress. The loops, the margins and the last column were derived from
+the RTL and checked by a scratch testbench outside the repository, which
+swept the pair difference from 3,400 to 3,700 cycles. The project's own
+runs check the bound itself (section 20.7).
 
 The margin of case (c) is set by the joint load's single record store,
 which keeps the second pair's slots for up to 68 cycles. A second record
 store in irc_joint_load.sv (two banks of the word registers and of the
 values latched with word 0, filled under one pointer and read under
 another, with pair_ready driven from a free bank) would take the second
-pair 10 cycles after the first and raise the margin to about 125 cycles,
-at a cost of about 1,100 flops. Release 2.0 keeps the single store,
+pair 10 cycles after the first, at a cost of about 1,100 flops. A
+scratch copy with pair_ready held high, which gives the same credit timing
+at these rates, showed a margin of about 125 cycles in case (c). Release 2.0 keeps the single store,
 because no record is lost and no stall occurs at or within the bound.
 Returning a slot's credit when its pair is formed is not safe with 32
 slots, because pairs held by egress back-pressure would leave credits
@@ -1263,7 +1275,8 @@ cycles. Without a stall the decode delays either record by at most the
 three cycles of a record in progress (none was seen), so the limit holds
 with at least 73 cycles to spare. In case (c) the credits run out at 3,504
 cycles, before the age limit, so a pair 63 cycles beyond the bound stalls
-the ingress of every slice instead of being dropped.
+the ingress of every slice until the age check drops the record, and
+pairs further beyond it stall the ingress for longer (section 20.7).
 
 The hold of section 9.3 is never raised at the bound. Beyond it, in case
 (c), the decode stalls on the leading site while the slice holds the other
@@ -1297,6 +1310,51 @@ The release 2.0 figures were measured by the derivative's latency run,
 seeds 1 to 4, with 32 pairs sent one at a time, four to every slice. Seeds
 1, 2 and 4 gave 205 to 211 and 212 to 218 cycles, and seed 3 gave 205 to
 212 and 212 to 219. The testbench checks the whole range.
+
+20.7 Testbench figures
+----------------------
+
+The derivative's testbench adds one run to those of release 1.1,
+two_carriers, which sends both carriers of every slice at the mission
+rate, one record per site and slice every 112.5 cycles. It runs the
+three cases of section 20.4 at the bound, then the case of review finding
+D2 with one carrier of every slice pushed past the bound, then each site
+silent in turn. The credit and stall figures are read from the slices'
+ports by a wrapper around the same runs (tests/dual/irc_tb_credits.sv),
+since the sign-off bench reads only the top's ports. The wrapper's credit
+count equals the header decode's own counter in every cycle outside reset
+of every run, which a scratch copy of the testbench compared over 6.4
+million cycles. The figures of make dual-bench-credits at commit 9746b68
+are given in the following table.
+
+==========================================  ==================================  ================
+Case                                        Measured                            Required
+==========================================  ==================================  ================
+workload, 16 carriers at the full rate      91.00 cycles per RB and slice       at most 104
+same order at the bound                     peak credits 31 and 1, no stall     no drop or stall
+opposite orders, pairs 3,012 to 3,439       peak credits 30 and 1, no stall     no drop or stall
+cycles apart
+both carriers back to back, pairs up to     peak credits 32 and 2, no stall     no drop or stall
+3,434 cycles apart
+one carrier of every slice pushed 430       DROP_AGE 40 and DROP_ORDER 38 per   exactly the
+cycles past the bound (3,667 to 3,866)      slice, every other result correct   pushed records
+site B silent, then site A, for 24 RBs      18 age and 30 order drops per       the stranded
+                                            slice, ingress wait at most 2       records only
+                                            cycles
+==========================================  ==================================  ================
+
+In the back-to-back case the widest pair difference is 3,434 cycles,
+seven short of the bound, because a record of site B that is planned
+closer to the bound waits at the ingress behind site A's and arrives past
+it. Test-only variants of the run, outside the repository, gave no stall up to a pair difference
+of 3,503 cycles, 240 stall cycles at 3,518 cycles and 3,578 at about
+3,526 cycles, where one of 1,920 results was lost; all three lie beyond
+the bound.
+
+In the pushed case every slice drops the 40 site A records whose partner
+comes late or not at all by age, and the 38 late site B partners by the
+order rule, because a later site A record of their carrier is already
+queued.
 
 20.8 Size and floorplan
 -----------------------
@@ -1333,3 +1391,17 @@ is 660.960 x 264.330 um (174,712 um^2):
 Its channels are 10.07 um between columns and at the east and west edges,
 and 8.10 um at the north and south edges. The pin sides are those of
 section 15.2.
+
+20.9 Sign-off and RTL freeze
+----------------------------
+
+The derivative's RTL is frozen at commit de1d794: the RTL hunks of its
+patch have not changed since. Its outlines, 152.658 x 102.330 um for the
+slice and 660.960 x 264.330 um for the top, are the die area goals of
+irc_slice-dual and irc_top-dual. Both configurations include the locked
+limits of their own names, with the targets of release 1.x, the
+throughput goal of 104 cycles per RB and the cell ceilings of review
+finding D1. make signoff builds and signs off the three configurations of
+release 1.x and the two of the derivative in one run, one sign-off run at
+a time.
+

@@ -11,19 +11,20 @@ flops, clock gates, 5% OCV and the specification's uncertainty in, clocks
 ideal, and reported by make dual-irc_slice-report and dual-irc_top-report
 (REPORT_STAGE=3_place). Slacks are in ps.
 
-=============  ========  ============  ============  =============  ==========
-Level          Setup SS  Hold SS / FF  Utilization   Worst path     Congestion
-=============  ========  ============  ============  =============  ==========
-irc_slice 2.0  +19.2     +20.5 / +5.2  60%           engine         clean
-irc_top 2.0    -154.3    +34.6 / +14.8 n/a           scan_out[7]    clean
-=============  ========  ============  ============  =============  ==========
+=============  ========  =============  ===========  ============  ==========
+Level          Setup SS  Hold SS / FF   Utilization  Worst path    Congestion
+=============  ========  =============  ===========  ============  ==========
+irc_slice 2.0  +19.2     +20.5 / +5.2   60%          reciprocal    clean
+irc_top 2.0    -154.3    +34.6 / +14.8  n/a          scan_out[7]   clean
+=============  ========  =============  ===========  ============  ==========
 
 Findings
 ========
 
-The slice is placed within the period. Its worst path before placement
-ran through the second multiplier (u_engine.g_cmul[1], -18.2 ps in the
-floorplan stage's repair), and placement met it. The placer put the
+The slice is placed within the period, its worst path in the pivot
+reciprocal (u_engine.u_recip). The worst path of the floorplan stage's
+repair ran through the second multiplier (u_engine.g_cmul[1], -18.2 ps),
+and placement met it. The placer put the
 second multiplier's registers beside the first multiplier's and the matrix
 store's, at register centroids (109, 79), (129, 31) and (86, 28) um.
 

@@ -28,6 +28,9 @@ r10_timer_correlation.rst          irc_top      timing         +36.2 (2)  n/a   
 r11_release_1_1.rst                irc_slice    sign-off       +54.3      0       +6.1     0         0    7,683
 r11_release_1_1.rst                irc_top      sign-off       +36.2      0       +9.4     5 tracks  0    6,608
 r11_release_1_1.rst                irc_top-eco  release        +29.4      0       +15.2    n/a       0    6,644
+r12_derivative_synthesis.rst       irc_slice    synthesis      -432 (3)   n/a     n/a      n/a       n/a  7,920
+r13_derivative_placement.rst       irc_slice    placement      +19.2      0       +5.2     n/a       n/a  n/a
+r13_derivative_placement.rst       irc_top      placement      -154.3     -536    +14.8    n/a       n/a  n/a
 =================================  ===========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;
@@ -35,3 +38,7 @@ the synthesis estimate with its repair met the clock.
 
 (2) Sign-off's timer on the R09 layout; the layout tool read 3.6 ps there
 and 36.0 ps with the output budgets taken as sign-off takes them.
+
+(3) Release 2.0 (NUM_CMUL = 2) from R12 on, ideal clocks and wires by
+fan-out before any repair; the synthesis estimate met the clock with 6 ps
+to spare. R13's top misses only scan_out ports under ideal clocks.
