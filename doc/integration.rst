@@ -681,3 +681,34 @@ netlist, SPEF and SDC of the top at SS sees 3.8 ps of setup slack at
 scan_out[7], and 10.0 ps on the SS Liberty view, where sign-off reads
 51.8 ps at that output and 36.2 ps at the worst path of the block.
 scan_out[7] is static in functional operation.
+
+
+12 Release 2.0
+==============
+
+Release 2.0 is the two-carrier derivative (Farmington-IRC Specification,
+section 20). It has the ports, pin sides, clocks, modes and test protocol
+of release 1.1, and serves carriers c and c + 8 in slice c from reset, so
+a chip that uses all 16 carriers needs no carrier map write. VERSION reads
+0x00020000. The changes that the chip sees are given in the following
+table.
+
+=========================  ===========================  ===========================
+Item                       Release 1.1                  Release 2.0
+=========================  ===========================  ===========================
+top outline                650.160 x 260.010 um         660.960 x 264.330 um
+slice outline              149.958 x 100.710 um         152.658 x 102.330 um
+CARRIER_MAP1 at reset      0x00000000                   0xFEDCBA98
+carriers served            8                            16
+ingress load, all served   31.3% of link_clk beats      62.6% of link_clk beats
+egress load, all served    28.4% of core_clk beats      56.9% of core_clk beats
+=========================  ===========================  ===========================
+
+The two records of one pair must reach the ingress at most 4 us apart,
+counted per pair, so a difference of carrier order between the sites
+counts against the bound (Farmington-IRC Interface Specification, section
+7.1). This holds for release 1.x as well.
+
+The derivative is at its first full pass. Its hand-off views are not yet
+written, and the floorplan and bump figures of sections 1 to 9 are those
+of release 1.x.

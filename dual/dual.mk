@@ -77,6 +77,32 @@ dual-bench-credits: $(DUAL_SOURCE)/applied
 	  PORT_LOGS=$(DUAL_BUILD)/tests/credits bench-ports
 
 # -----------------------------------------------------------------------------
+# Mutant proofs on the derivative's sources
+# -----------------------------------------------------------------------------
+
+# The proofs of slice mutants 90 and 95 read rtl/ of the folder that they
+# run in, so they run in a tree that holds the derivative's RTL.
+DUAL_PROOFS := $(DUAL_BUILD)/mutants
+
+.PHONY: dual-mutant-proofs
+
+dual-mutant-proofs: $(DUAL_SOURCE)/applied
+	rm -rf $(DUAL_PROOFS)
+	mkdir -p $(DUAL_PROOFS)/tree $(DUAL_PROOFS)/m90 $(DUAL_PROOFS)/m95
+	cp -r $(DUAL_SOURCE)/rtl $(DUAL_PROOFS)/tree/
+	ln -s $(CURDIR)/tests $(DUAL_PROOFS)/tree/tests
+	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m95/prove.sh $(DUAL_PROOFS)/m95 \
+	  "bcast_hold_q  <= 1'b0;" "bcast_hold_q  <= 1'b1;" > $(DUAL_PROOFS)/m95/prove.log 2>&1 \
+	  || { tail -n 20 $(DUAL_PROOFS)/m95/prove.log; exit 1; }
+	@grep -q "No output asserted in 4 frames" $(DUAL_PROOFS)/m95/prove.log && \
+	 grep -q "Networks are equivalent" $(DUAL_PROOFS)/m95/prove.log || \
+	 { echo "mutant 95 was not proved equivalent on the derivative, see $(DUAL_PROOFS)/m95/prove.log"; exit 1; }
+	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m90/prove.sh $(DUAL_PROOFS)/m90 \
+	  "if (pair_valid && pair_index == 3'd0) begin" "if (pair_valid && 1'b1) begin" \
+	  > $(DUAL_PROOFS)/m90/prove.log 2>&1 || { tail -n 20 $(DUAL_PROOFS)/m90/prove.log; exit 1; }
+	@tail -n 1 $(DUAL_PROOFS)/m90/prove.log
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
