@@ -1388,9 +1388,9 @@ is 660.960 x 264.330 um (174,712 um^2):
 
    660.96 \ge 4 \times 152.658 + 5 \times 10, \qquad 264.33 = 2 \times 102.33 + 43.47 + 2 \times 8.10
 
-Its channels are 10.07 um between columns and at the east and west edges,
-and 8.10 um at the north and south edges. The pin sides are those of
-section 15.2.
+Its channels are 9.77 to 10.21 um between columns and at the east and
+west edges, and 8.10 um at the north and south edges. The pin sides are
+those of section 15.2.
 
 20.9 Sign-off and RTL freeze
 ----------------------------
@@ -1404,4 +1404,12 @@ throughput goal of 104 cycles per RB and the cell ceilings of review
 finding D1. make signoff builds and signs off the three configurations of
 release 1.x and the two of the derivative in one run, one sign-off run at
 a time.
+
+The first full pass (run R14) gave SIGNOFF PASS at irc_slice-dual and
+irc_top-dual in the same make signoff as the three release 1.x
+configurations. Flat timing of the two levels misses by 25.6 ps in func at
+SS, on the path from the last flop of a slice's scan chain 3 to the top's
+scan_out[7], because the chain ends on the slice's far side from its
+scan_out pin. The closure of the derivative ends every slice chain next to
+its pin.
 

@@ -31,6 +31,8 @@ r11_release_1_1.rst                irc_top-eco  release        +29.4      0     
 r12_derivative_synthesis.rst       irc_slice    synthesis      -432 (3)   n/a     n/a      n/a       n/a  7,920
 r13_derivative_placement.rst       irc_slice    placement      +19.2      0       +5.2     n/a       n/a  n/a
 r13_derivative_placement.rst       irc_top      placement      -154.3     -536    +14.8    n/a       n/a  n/a
+r14_derivative_first_pass.rst      irc_slice    sign-off       +42.6      0       +3.4     0         0    7,954
+r14_derivative_first_pass.rst      irc_top      sign-off       +4.9       0       +14.6    n/a       0    6,596
 =================================  ===========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;
