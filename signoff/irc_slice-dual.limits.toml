@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_rb_interval_cycles"
 max    = 104
+
+# outline at the derivative's RTL freeze: 152.658 x 102.330 um, 53% start
+# utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 15622

@@ -64,13 +64,3 @@ output_ns = [0.0, 3.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-# ----------------------------------------------------------------------------
-# Outline at the derivative's RTL freeze
-# ----------------------------------------------------------------------------
-
-# 152.658 x 102.330 um at 53% start utilization and 1.5:1 (specification,
-# section 20.8)
-[[goal]]
-figure = "die_area_um2"
-max    = 15622

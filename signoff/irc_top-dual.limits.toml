@@ -78,3 +78,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_rb_interval_cycles"
 max    = 104
+
+# outline at the derivative's RTL freeze: 660.960 x 264.330 um, two rows of
+# four slices along the spine, 5:2
+[[goal]]
+figure = "die_area_um2"
+max    = 174712

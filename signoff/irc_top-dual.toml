@@ -92,13 +92,3 @@ hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement, and the top's core_clk chains run on through the slices' chains; the RTL ties scan_out and the slices' scan_in low"
-
-# ----------------------------------------------------------------------------
-# Outline at the derivative's RTL freeze
-# ----------------------------------------------------------------------------
-
-# 660.960 x 264.330 um, two rows of four slices along the spine, 5:2
-# (specification, section 20.8)
-[[goal]]
-figure = "die_area_um2"
-max    = 174712
