@@ -19,7 +19,8 @@ DUAL_LEVELS := irc_slice-dual irc_top-dual
 # A make in the derivative's build: $(DUAL_MAKE) TARGETS
 DUAL_MAKE = $(MAKE) --no-print-directory BUILD=$(DUAL_BUILD) RTL_DIR=$(DUAL_SOURCE)/rtl DUAL_INNER=1 \
               DESIGN_TOP=designs/irc_top-dual.json SLICE_RUN=$(DUAL_RUNS)/irc_slice-dual \
-              TOP_RUN=$(DUAL_RUNS)/irc_top-dual HANDOFF_DIR=$(BUILD)/handoff/dual HANDOFF_RUNS=$(DUAL_RUNS)
+              TOP_RUN=$(DUAL_RUNS)/irc_top-dual HANDOFF_DIR=$(BUILD)/handoff/dual HANDOFF_RUNS=$(DUAL_RUNS) \
+              HANDOFF_RUN_SUFFIX=-dual SLICE_SCAN_ORDER=pins
 
 .PHONY: dual-source dual-check-patch dual-quick dual-build dual-signoff-runs dual-own dual-release \
         signoff-run-slice-dual signoff-run-top-dual

@@ -174,8 +174,10 @@ $(HANDOFF_DIR)/$(ECO_NAME)/lef_check.txt: $(HANDOFF_DIR)/irc_top/irc_top.lef $(H
 	cmp $^
 	echo "irc_top.lef of release 1.1 equals that of 1.0" > $@
 
+ifndef DUAL_INNER
 handoff: $(HANDOFF_DIR)/$(ECO_NAME)/manifest.csv $(HANDOFF_DIR)/$(ECO_NAME)/lef_check.txt
 handoff-check: $(HANDOFF_DIR)/$(ECO_NAME)/timing_check.txt
+endif
 
 # The difference must stop the stage on a change outside the allowed
 # instances: here the event counters are left out of them.

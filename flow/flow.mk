@@ -38,6 +38,7 @@ cts_scripts_irc_top   := $(FLOW_DIR)/scripts/cts_macro_clocks.tcl $(FLOW_DIR)/sc
                          $(FLOW_DIR)/scripts/egress_branch.tcl $(FLOW_DIR)/scripts/cts_repair.tcl
 route_scripts_irc_top := $(FLOW_DIR)/scripts/grt_hold_clocks.tcl $(FLOW_DIR)/scripts/grt_constraints.tcl
 final_scripts_irc_top := $(FLOW_DIR)/scripts/layer_rc.tcl
+place_settings_irc_slice = SLICE_SCAN_ORDER=$(SLICE_SCAN_ORDER)
 place_scripts_irc_top := $(FLOW_DIR)/scripts/egress_region.tcl $(FLOW_DIR)/scripts/egress_registers.tcl
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-floorplan $(level)-place $(level)-def $(level)-picture $(level)-report \
@@ -52,12 +53,12 @@ place_scripts_irc_top := $(FLOW_DIR)/scripts/egress_region.tcl $(FLOW_DIR)/scrip
 # of its scripts, and is rewritten only when they change, so that an edit of
 # one stage's settings redoes that stage and those after it.
 #
-# $(call stage_stamp,STAMP,LEVEL,SECTION TITLES,FILES)
+# $(call stage_stamp,STAMP,LEVEL,SECTION TITLES,FILES[,SETTINGS])
 define stage_stamp
 	@mkdir -p $(dir $(1))
 	@{ awk -v sections='^($(3))$$' '/^# -+$$/ {header = !header; next} \
 	     header {title = substr($$0, 3); next} title ~ sections' $(FLOW_DIR)/$(2)/config.mk; \
-	   sha256sum $(4) /dev/null; } > $(1).new
+	   sha256sum $(4) /dev/null; $(if $(5),echo '$(5)';) } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -65,7 +66,7 @@ $(BUILD)/%/stamps/floorplan.sha256: FORCE
 	$(call stage_stamp,$@,$*,Design|Libraries and corners|Floorplan,$(FLOOR_SCRIPTS) $(FLOW_DIR)/scripts/pdn_$(subst irc_,,$*).tcl)
 
 $(BUILD)/%/stamps/place.sha256: FORCE
-	$(call stage_stamp,$@,$*,Placement,$(PLACE_SCRIPTS) $(place_scripts_$*))
+	$(call stage_stamp,$@,$*,Placement,$(PLACE_SCRIPTS) $(place_scripts_$*),$(place_settings_$*))
 
 $(BUILD)/%/stamps/cts.sha256: FORCE
 	$(call stage_stamp,$@,$*,Clock tree,$(cts_scripts_$*))
@@ -324,10 +325,13 @@ handoff_results = $(or $(handoff_results_$(1)),$(call eco_results,$(1)))
 handoff_variant = $(or $(handoff_variant_$(1)),eco)
 handoff_final   = $(or $(handoff_final_$(1)),$(BUILD)/$(1)/final/$(1))
 
+# A level's sign-off run; the derivative's runs carry its suffix
+handoff_signoff = $(HANDOFF_RUNS)/$(1)$(HANDOFF_RUN_SUFFIX)
+
 handoff_logs   = $(HANDOFF_DIR)/logs/$(1)
 handoff_inputs = $(addprefix $(call handoff_results,$(1))/6_final.,odb def v spef sdc gds) \
-                 $(call handoff_final,$(1)).def $(call handoff_final,$(1)).gds $(HANDOFF_RUNS)/$(1)/layout/final.def \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(1)/parasitics/$(corner).spef) \
+                 $(call handoff_final,$(1)).def $(call handoff_final,$(1)).gds $(call handoff_signoff,$(1))/layout/final.def \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signoff,$(1))/parasitics/$(corner).spef) \
                  $(foreach block,$(handoff_blocks_$(1)),$(foreach corner,$(HANDOFF_CORNERS), \
                    $(BUILD)/$(block)/abstract/$(block)_$(corner_role_$(corner)).lib))
 handoff_views  = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)),.gds .lef .v .pg.v \
@@ -402,7 +406,7 @@ $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)).lef: $(HANDOFF_DIR)/$(1)/$(call 
 # very layout, by the placement and wiring of the DEFs.
 $(call handoff_logs,$(1))/layout.md5: $(call handoff_logs,$(1))/inputs.txt
 	layout=$$$$($(call def_layout,$(call handoff_results,$(1))/6_final.def)); \
-	for def in $(call handoff_final,$(1)).def $(HANDOFF_RUNS)/$(1)/layout/final.def; do \
+	for def in $(call handoff_final,$(1)).def $(call handoff_signoff,$(1))/layout/final.def; do \
 	  [ "$$$$($(call def_layout,$$$$def))" = "$$$$layout" ] \
 	    || { echo "handoff: $$$$def is not the layout of $(call handoff_results,$(1))/6_final.def"; exit 1; }; \
 	done; \
@@ -410,8 +414,8 @@ $(call handoff_logs,$(1))/layout.md5: $(call handoff_logs,$(1))/inputs.txt
 
 $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1))_%.spef: $(call handoff_logs,$(1))/layout.md5
 	mkdir -p $$(@D)
-	cp $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef $$@
-	$$(call handoff_record,$(1),$$@,copy of $(HANDOFF_RUNS)/$(1)/parasitics/$$*.spef)
+	cp $(call handoff_signoff,$(1))/parasitics/$$*.spef $$@
+	$$(call handoff_record,$(1),$$@,copy of $(call handoff_signoff,$(1))/parasitics/$$*.spef)
 endef
 
 # The sign-off constraints of a mode, written out resolved together with the

@@ -55,6 +55,10 @@ export MAX_ROUTING_LAYER   = M6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.62
 
+# Chains walk vertical bands (band, release 1.x), or start and end beside
+# their scan ports (pins, release 2.0)
+export SCAN_STITCH_ORDER             = $(or $(SLICE_SCAN_ORDER),band)
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------

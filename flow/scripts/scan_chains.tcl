@@ -218,3 +218,93 @@ proc scan_connect { block chain flops { partitions {} } } {
   }
   $bterm connect $previous
 }
+
+# Location of a port in database units: its pin shape once placed, else the
+# middle of the floorplan's pin group that holds it
+proc scan_port_location { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 10 "scan port $name is missing"
+  }
+  set pins [$bterm getBPins]
+  if { [llength $pins] > 0 } {
+    set box [[lindex $pins 0] getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+
+  if { ![info exists ::floorplan_pin_groups] } {
+    uplevel #0 [list source $::env(WORK_HOME)/floorplan/floorplan.tcl]
+  }
+  set base [lindex [split $name {[}] 0]
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  foreach group $::floorplan_pin_groups {
+    lassign $group label side begin end patterns
+    foreach pattern $patterns {
+      if { ![string match $pattern $base] } {
+        continue
+      }
+      set middle [expr { round(($begin + $end) / 2.0 * $units) }]
+      switch $side {
+        bottom { return [list $middle [$die yMin]] }
+        top    { return [list $middle [$die yMax]] }
+        left   { return [list [$die xMin] $middle] }
+        right  { return [list [$die xMax] $middle] }
+      }
+    }
+  }
+  utl::error FLW 16 "scan port $name is neither placed nor in a pin group"
+}
+
+# Flops of one domain cut into sectors around the centre of the domain's
+# scan ports, one a chain. Each sector is walked outwards through its first
+# half and back inwards through its second, ring by ring, turning at the
+# sector's edges, so that a chain starts and ends next to its ports.
+proc scan_pin_sectors { block flops first_chain count } {
+  set sum_x 0
+  set sum_y 0
+  for { set chain $first_chain } { $chain < $first_chain + $count } { incr chain } {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      lassign [scan_port_location $block $port] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+  }
+  set centre_x [expr { double($sum_x) / (2 * $count) }]
+  set centre_y [expr { double($sum_y) / (2 * $count) }]
+
+  # rings of eight rows
+  set ring [expr { 8 * [[[lindex [$block getRows] 0] getSite] getHeight] }]
+  set polar {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set dx [expr { $x - $centre_x }]
+    set dy [expr { $y - $centre_y }]
+    lappend polar [list [expr { atan2($dy, $dx) }] [expr { int(hypot($dx, $dy) / $ring) }] $flop]
+  }
+  set polar [lsort -real -index 0 $polar]
+
+  set length [expr { ([llength $polar] + $count - 1) / $count }]
+  set chains {}
+  for { set part 0 } { $part < $count } { incr part } {
+    set sector [lrange $polar [expr { $part * $length }] [expr { ($part + 1) * $length - 1 }]]
+    set half [expr { ([llength $sector] + 1) / 2 }]
+    set ordered {}
+    foreach leg {out in} entries [list [lrange $sector 0 [expr { $half - 1 }]] [lrange $sector $half end]] {
+      set keyed {}
+      foreach entry $entries {
+        lassign $entry angle band flop
+        lappend keyed [list $band [expr { $band % 2 ? -$angle : $angle }] $flop]
+      }
+      set keyed [lsort -real -index 1 $keyed]
+      if { $leg == "out" } {
+        set keyed [lsort -integer -increasing -index 0 $keyed]
+      } else {
+        set keyed [lsort -integer -decreasing -index 0 $keyed]
+      }
+      lappend ordered {*}[lmap entry $keyed { lindex $entry 2 }]
+    }
+    lappend chains $ordered
+  }
+  return $chains
+}

@@ -12,6 +12,13 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set domains [scan_domains $block]
 set shares [scan_shares $domains [scan_chain_count $block]]
 set partitions [scan_partitions $block]
+set order band
+if { [info exists ::env(SCAN_STITCH_ORDER)] } {
+  set order $::env(SCAN_STITCH_ORDER)
+}
+if { $order ni {band pins} } {
+  utl::error FLW 15 "SCAN_STITCH_ORDER $order is neither band nor pins"
+}
 set chain 0
 foreach domain [lsort [dict keys $domains]] {
   # Partitions in the order of their centres in x, one share to each band,
@@ -23,6 +30,20 @@ foreach domain [lsort [dict keys $domains]] {
       lappend joined [list [expr { [$box xMin] + [$box xMax] }] [expr { [$box yMin] + [$box yMax] }] $inst]
     }
     set joined [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $joined]] { lindex $entry 2 }]
+  }
+
+  # Chains that start and end beside their own scan ports
+  if { $order == "pins" && [llength $joined] == 0 } {
+    set count [dict get $shares $domain]
+    foreach ordered [scan_pin_sectors $block [dict get $domains $domain] $chain $count] {
+      scan_connect $block $chain $ordered
+      set first [lindex $ordered 0]
+      set last [lindex $ordered end]
+      puts "scan: chain $chain on $domain stitched from its pins, [llength $ordered] flops,\
+            first [$first getName] at [$first getLocation], last [$last getName] at [$last getLocation]"
+      incr chain
+    }
+    continue
   }
 
   set placed {}
