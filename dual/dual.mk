@@ -152,10 +152,14 @@ dual-release:
 # Picture
 # -----------------------------------------------------------------------------
 
-doc-images: doc/images/irc_top-dual.png
+doc-images: doc/images/irc_top-dual.png doc/images/irc_slice-dual-multipliers.png
 
 doc/images/irc_top-dual.png: $(DUAL_SOURCE)/applied
 	$(DUAL_MAKE) $(DUAL_BUILD)/irc_top/irc_top_final.png
 	convert $(DUAL_BUILD)/irc_top/irc_top_final.png -resize 800x -colors 256 $@
+
+doc/images/irc_slice-dual-multipliers.png: $(DUAL_SOURCE)/applied
+	$(DUAL_MAKE) $(DUAL_BUILD)/irc_slice/irc_slice_multipliers.png
+	convert $(DUAL_BUILD)/irc_slice/irc_slice_multipliers.png -resize 800x -colors 256 $@
 
 endif

@@ -177,6 +177,13 @@ $(BUILD)/$(1)/$(1)_final.png: $(call eco_results,$(1))/6_final.gds $(FLOW_DIR)/s
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_image.tcl RUN_LOG_NAME_STEM=6_save_image \
 	  STAGE=6_final IMAGE=$$@
 
+# The routed slice with the registers of each multiplier in a colour of its
+# own
+$(BUILD)/$(1)/$(1)_multipliers.png: $(call eco_results,$(1))/6_final.gds $(FLOW_DIR)/scripts/save_units.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,$(1)) run OPENROAD_EXE="$(VIEWER_EXE) -gui" FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_units.tcl RUN_LOG_NAME_STEM=6_save_multipliers \
+	  STAGE=6_final IMAGE=$$@ IMAGE_UNITS='u_engine.g_cmul??0??.* u_engine.g_cmul??1??.*'
+
 # REPORT_STAGE names a saved stage: 3_place, 4_cts, 5_1_grt, 5_route or 6_final.
 $(1)-report: $(call results,$(1))/$(REPORT_STAGE).odb
 	$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_place.tcl \
