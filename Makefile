@@ -256,6 +256,15 @@ bench-ports: $(DESIGN_TOP) $(addprefix bench-ports-,$(BENCH_RUNS))
 bench-ports-%: $(DESIGN_TOP) $(CELL_MODELS) FORCE
 	$(call bench_run,$(PORT_TOP),$(CELL_MODELS) $(BENCH_FILES) $(PORT_BENCH),$(BENCH_INC),$(call design_value,b["plusargs"][$* - 1]),$(call design_value,d["clocks"][0]["period_ns"]),$(PORT_LOGS)/run$*.log)
 
+# One run that the design file does not list, given by its plusargs and
+# logged under its own name
+PORT_PLUSARGS ?=
+PORT_RUN      ?= extra
+
+bench-ports-extra: $(DESIGN_TOP) $(CELL_MODELS) FORCE
+	@test -n "$(PORT_PLUSARGS)" || { echo "bench-ports-extra needs PORT_PLUSARGS"; exit 1; }
+	$(call bench_run,$(PORT_TOP),$(CELL_MODELS) $(BENCH_FILES) $(PORT_BENCH),$(BENCH_INC),$(PORT_PLUSARGS),$(call design_value,d["clocks"][0]["period_ns"]),$(PORT_LOGS)/$(PORT_RUN).log)
+
 test: unit bench bench-ports
 
 # ----------------------------------------------------------------------------
@@ -321,7 +330,7 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick dual-bench-ports dual-bench-credits unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
+CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick dual-bench-ports dual-bench-credits dual-bench-past-bound-selftest unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
             check-withdrawn check-withdrawn-selftest
 
 ci:

@@ -138,4 +138,12 @@ D3    At two carriers a leading site at 4 us holds      serious   The peak slot 
       stall the decode and age out good records.                  least 62 cycles before it is needed, so no        credits) prints the peak credits per site and
                                                                   record is lost and the decode never stalls. No    fails on a stall. The thin margin beyond the
                                                                   RTL change.                                       bound is listed as open.
+D4    Past the bound, both carriers of a slice back to  minor     Open. One slice past the bound with a steady      make dual-bench-past-bound (+test=past_bound):
+      back at site A and their partners 3,504 to                  difference stalls once per RB time for at most    each slice in turn pushed to 3,504 to 5,000
+      3,520 cycles later: the decode has no credit                38 + 2c cycles, held and counted in INGRESS_HOLD  cycles and returned. The steps pass: longest
+      for that slice and holds the broadcast for all              less one cycle, and other slices lose no record   hold 24, stall 25 cycles, INGRESS_HOLD equal to
+      eight slices until the oldest credit returns.               (interface specification, section 7.5). A         the ports, no drop of another slice. The one
+                                                                  difference that moves through the window keeps    stream fails: holds of 67 and stalls without
+                                                                  records past the age limit by the slice's own     hold of 654 cycles. Listed as open; no RTL
+                                                                  holds, and the stalls are not bounded.            change in release 2.0.
 ====  ================================================  ========  ================================================  ================================================

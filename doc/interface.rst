@@ -339,6 +339,98 @@ pair held is freed, cred_paired falls in the first cycle in which cred_free
 can return that pair's credits, never earlier (Farmington-IRC
 Specification, section 9.4).
 
+7.5 Past the skew bound
+-----------------------
+
+This section applies to release 2.0, with two carriers in every slice. A
+pair difference beyond the 4 us bound of section 7.1 affects the ingress
+only when the site A records of both carriers of a slice arrive back to
+back, case (c) of the Farmington-IRC Specification, section 20.4. The
+other carrier orders reach the age limit before their credits run out. The
+effect of one slice past the bound, with the other slices within it and
+records at the mission spacing, is given in the following table, where
+D is the pair difference and c the slice's column.
+
+=========================  ========================================  ====================================
+Pair difference D          What the slice does                       Ingress
+=========================  ========================================  ====================================
+up to 3,510 - 2c cycles    pairs every record                        no stall
+3,510 - 2c to 3,517        pairs every record                        one stall per RB time, on the
+cycles                                                               second carrier's site A record
+3,517 to about 3,548       pairs a record only where a hold has      as above while the slice stalls;
+cycles                     stopped its arrival clock; either it      no stall once it drops
+                           stalls and pairs every record, or it
+                           drops about half of the pairs by age
+beyond about 3,548         drops each site A record by age and the   no stall
+cycles, or no partner      late partner by age or order
+=========================  ========================================  ====================================
+
+These figures hold for a pair difference that stays in one row while a
+slice's records are out, 16 RB times.
+
+The second carrier's record needs the credit that its own carrier took 16
+RB times (3,600.8 cycles) earlier. That credit comes back when the earlier
+pair is read, D + 91 + 2c cycles after the earlier site A record, because
+that pair waits for the joint load behind the first carrier's pair. The
+record waiting in the decode has a queued partner, so no age drop can end
+the stall, and only the pair read does. The pair forms only while the
+site A record has not been found expired, at a pair difference of at most
+3,517 cycles plus 31 cycles of the age sweep. The stall is therefore at
+most 3,548 + 91 + 2c - 3,600.8 = 38 + 2c cycles, 44 cycles (51.2 ns) in
+column 3, once per RB time of 225.05 cycles. Past about 3,548 cycles each
+site A record leaves by age, and its credit is back 3,531 + 2c to
+3,562 + 2c cycles after its own record, before the 3,600.8 cycles at
+which it is needed.
+
+During the stall no record of any slice leaves the ingress FIFO. The FIFO
+fills and s_axis_tready falls for a few link_clk cycles at a time. The
+stalled slice holds the waiting pair, so cred_paired is high and the
+decode raises bcast_hold from the second cycle of the stall to its last.
+Every slice's arrival clock stops for those cycles, and
+INGRESS_HOLD counts them, one fewer than the stall cycles of each stall,
+since cred_paired and the awaited credit reach the decode in the same
+cycle. A stall of one cycle is not counted. A pair of another slice that
+is within the bound therefore ages only by the last cycle of the stall and
+the few cycles in which the FIFO drains behind it, well inside the 73
+cycles that the age limit keeps beyond the bound (Farmington-IRC
+Specification, section 20.5).
+
+Stalls of several slices add up. Above the 84 cycles per RB time that the
+ingress has to spare at the mission rate, s_axis_tready stays low for
+longer and the sources fall behind for as long as the skew lasts. When a
+slice with a silent or much later partner site shares the ingress with
+slices inside the window, the hold of the latter stops the former's age
+check while its credits are still out, so records of the former wait in
+the decode for an age drop. Those stalls raise no hold and are not counted
+in INGRESS_HOLD. They end when the oldest record ages out, at most 3,562 +
+2c cycles without hold after it was sent. The credit timing gives no bound
+for the stalls of this combined case: a scratch run with slice 3 silent and
+other slices inside the window saw stalls without hold of up to 126 cycles,
+and pairs of slice 0 within the bound paired at ages of up to 3,489 cycles
+against the limit of 3,520. No such pair was dropped in that run, but the
+figures of this section hold only for one slice past the bound at a time.
+
+A pair difference that moves through the window and beyond while
+records are out is not bounded by these figures either. The slice's own
+holds stop its arrival clock, so pairs planned 3,600 cycles apart still
+form, and site A records that follow 5,000 cycles ahead of their partners
+wait longer for their age drop. The testbench's run past_bound (section
+20.7 of the Farmington-IRC Specification), which steps one slice at a
+time from 3,504 to 5,000 cycles in one stream, saw holds of up to 67
+cycles and stalls without hold of up to 654 cycles. The ingress fell
+behind, so that pairs of other slices that the sources sent within the
+bound reached it up to 4,034 cycles apart. None of them was dropped, and
+every result was correct, but the stall cycles without hold are not
+counted in INGRESS_HOLD, and the credit timing gives them no bound. The
+run lists this as its failing part. A hold itself always ends with the pair read, within one
+joint-load time of 72 cycles while egr_ready is high.
+
+No case deadlocks. Every stall ends with a pair read, or with an age drop
+that needs no record from the ingress. Once the pair differences are back
+within the bound the credits return before they are needed, the sources'
+backlog drains at the spare rate of the ingress, and records left without
+a partner leave by age or order within the age limit.
+
 
 8 Concurrent Requests
 =====================

@@ -1273,21 +1273,32 @@ A scratch testbench outside the repository, which swept the pair
 difference from 3,400 to 3,700 cycles, saw no age drop up to 3,517
 cycles. Without a stall the decode delays either record by at most the
 three cycles of a record in progress (none was seen), so the limit holds
-with at least 73 cycles to spare. In case (c) the credits run out at 3,504
-cycles, before the age limit, so a pair 63 cycles beyond the bound stalls
-the ingress of every slice until the age check drops the record, and
-pairs further beyond it stall the ingress for longer (section 20.7).
+with at least 73 cycles to spare. In case (c) the credits of a slice in
+column c run out at a pair difference of 3,510 - 2c cycles (3,504 in
+column 3), before the age limit. The record that the decode then waits
+for has its partner queued, so the stall ends when the earlier pair of
+its carrier is read, not by an age drop. A pair still forms up to a
+difference of about 3,548 cycles (3,517 plus the sweep), so one stall per
+RB time lasts at most 38 + 2c cycles, 44 cycles in column 3. Beyond about
+3,548 cycles each leading record is dropped by age, its credit comes back
+before it is needed, and the ingress does not stall. What the other
+slices see is given in the Farmington-IRC Interface Specification,
+section 7.5.
 
 The hold of section 9.3 is never raised at the bound. Beyond it, in case
 (c), the decode stalls on the leading site while the slice holds the other
 carrier's pair in its pair list, so cred_paired is high and bcast_hold
-freezes the arrival clocks although the stall comes from skew. The freeze
-cannot outlast the stall, because that pair frees a slot at each site when
-it is read, within one joint-load time of 72 cycles. While it lasts, no
-partner can reach any slice. A stall on a site whose slots are all
-unmatched still raises no hold, and a slice whose engine is held by egress
-back-pressure keeps its pairs in the pair list with cred_paired high, so
-no case was found in which the hold is missing.
+freezes the arrival clocks, from the second cycle of the stall to its
+last, although the stall comes from skew. The freeze cannot outlast the
+stall, because that pair frees a slot at each site when it is read,
+within one joint-load time of 72 cycles. A stall on a site whose slots
+are all unmatched raises no hold. With one slice past the bound, no such
+stall occurs. When a slice whose partner site is silent shares the
+ingress with slices inside the window above, the holds of the latter stop
+the former's age drops while its credits are out, and the decode then
+stalls on it without hold, for up to 126 cycles in a scratch run; those
+cycles are not counted in INGRESS_HOLD, and the credit timing gives them
+no bound (Farmington-IRC Interface Specification, section 7.5).
 
 20.6 Latency
 ------------
@@ -1356,6 +1367,37 @@ comes late or not at all by age, and the 38 late site B partners by the
 order rule, because a later site A record of their carrier is already
 queued.
 
+The run past_bound answers review finding D4. It is not one of the
+sign-off bench's runs: a wrapper (tests/dual/irc_tb_past_bound.sv, make
+dual-bench-past-bound) reads the hold at all eight slices' bcast_hold
+ports, the stalls at the decode and INGRESS_HOLD over the register port.
+Every slice sends both carriers back to back (case (c)), the slices that
+are not pushed at a pair difference of 3,432 cycles. Each slice in turn
+is pushed to 3,504, 3,512, 3,520, 3,536, 3,600 and 5,000 cycles and then
+returned within the bound, first in steps that each start from empty
+buffers (24 RBs a step), then in one stream (6 RBs a step, 24 RBs back
+within the bound). Its figures, with seed 13, are given in the following
+table.
+
+========================================  ==================  ==================  ===========================
+Figure                                    Steps               One stream          Required
+========================================  ==================  ==================  ===========================
+longest hold at the ports                 24 cycles           67 cycles           at most 37 + 2c
+longest stall at the decode               25 cycles           654 cycles          at most 38 + 2c
+INGRESS_HOLD against the ports            1,573 = 1,573       9,186 = 9,186       equal at every read
+hold cycles against the stalls            sum of stall - 1    short of it         sum of stall - 1
+drops of slices not pushed                0                   0                   0
+pairs past 3,548 cycles that formed       0                   96                  0
+results after the return                  all correct         all correct         all correct
+verdict                                   pass                fail                \-
+========================================  ==================  ==================  ===========================
+
+The steps meet the figures of the interface description (Farmington-IRC
+Interface Specification, section 7.5). The stream does not: there the
+slice's own holds keep its records past the age limit, and its credits
+come back up to 654 cycles late (same section). The run stays in as a
+failing run, listed as open.
+
 20.8 Size and floorplan
 -----------------------
 
@@ -1380,6 +1422,16 @@ placer puts the second complex multiplier beside the first, on the far
 side of the matrix store from the aligner: the register centroids of the
 matrix store, the first and the second multiplier lie at (86, 28),
 (129, 31) and (109, 79) um in the placed slice of run R12.
+
+.. image:: images/irc_slice-dual-multipliers.png
+   :width: 640
+
+The routed derivative slice of run R15, with the registers of the first
+multiplier (u_engine.g_cmul[0], 237) in green and those of the second
+(g_cmul[1], 237) in yellow; the site A banks stand on the west edge and
+the site B banks on the east edge, and the spine edge with all pins is at
+the bottom. Their median positions are (129.8, 28.1) and (111.0, 79.4) um
+(make doc-images).
 
 The top keeps the plan of section 15.2 and grows with the slice. Its die
 is 660.960 x 264.330 um (174,712 um^2):

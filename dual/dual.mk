@@ -71,25 +71,73 @@ dual-%: $(DUAL_SOURCE)/applied FORCE
 # The credit and stall checks read the slices' ports, which the sign-off
 # bench may not, so they stand in a wrapper of their own around the same
 # runs, as the slice 0 port check of release 1.x does.
-.PHONY: dual-bench-credits
+.PHONY: dual-bench-credits dual-bench-past-bound dual-bench-past-bound-selftest
 
-dual-bench-credits: $(DUAL_SOURCE)/applied
-	$(DUAL_MAKE) PORT_BENCH=tests/dual/irc_tb_credits.sv PORT_TOP=irc_tb_credits \
+# The design file names the patched sources under build/dual/src, so the
+# wrappers read a copy that names those of this build folder.
+DUAL_DESIGN := $(DUAL_BUILD)/irc_top-dual.json
+
+$(DUAL_DESIGN): designs/irc_top-dual.json $(DUAL_SOURCE)/applied
+	mkdir -p $(@D)
+	sed -e 's|"build/dual/src/|"$(DUAL_SOURCE)/|' $< > $@
+
+DUAL_PORT_MAKE = $(DUAL_MAKE) DESIGN_TOP=$(DUAL_DESIGN)
+
+dual-bench-credits: $(DUAL_DESIGN)
+	$(DUAL_PORT_MAKE) PORT_BENCH=tests/dual/irc_tb_credits.sv PORT_TOP=irc_tb_credits \
 	  PORT_LOGS=$(DUAL_BUILD)/tests/credits bench-ports
+
+# Review finding D4: the run past_bound, which is not one of the design
+# file's runs, in a wrapper around the credit checks. Its steps alone run
+# with +past_part=steps, its sweep alone with +past_part=sweep.
+PAST_BOUND_BENCH    := tests/dual/irc_tb_credits.sv tests/dual/irc_tb_past_bound.sv
+PAST_BOUND_PLUSARGS ?= +test=past_bound +seed=13
+PAST_BOUND_LOGS     := $(DUAL_BUILD)/tests/past_bound
+
+# $(call past_bound_run,PLUSARGS,LOG NAME)
+past_bound_run = $(DUAL_PORT_MAKE) PORT_BENCH="$(PAST_BOUND_BENCH)" PORT_TOP=irc_tb_past_bound \
+                   PORT_LOGS=$(PAST_BOUND_LOGS) PORT_PLUSARGS="$(1)" PORT_RUN=$(2) bench-ports-extra
+
+dual-bench-past-bound: $(DUAL_DESIGN)
+	@mkdir -p $(PAST_BOUND_LOGS)
+	$(call past_bound_run,$(PAST_BOUND_PLUSARGS),past_bound) || \
+	  { grep -h "^FIGURE past_bound" $(PAST_BOUND_LOGS)/past_bound.log; exit 1; }
+	@grep -h "^FIGURE past_bound" $(PAST_BOUND_LOGS)/past_bound.log
+
+# The steps pass on RTL. With the hold limit one cycle below their tightest
+# hold, or with INGRESS_HOLD expected one higher, they must fail.
+PAST_BOUND_STEPS := +test=past_bound +seed=13 +past_part=steps
+
+dual-bench-past-bound-selftest: $(DUAL_DESIGN)
+	@mkdir -p $(PAST_BOUND_LOGS)
+	$(call past_bound_run,$(PAST_BOUND_STEPS),steps)
+	@margin=$$(sed -n 's/^FIGURE past_bound_hold_margin_cycles //p' $(PAST_BOUND_LOGS)/steps.log); \
+	test -n "$$margin" || { echo "the steps raised no hold"; exit 1; }; \
+	for bad in "hold_limit_cut=$$((margin + 1)):above the" "hold_read_extra=1:INGRESS_HOLD reads"; do \
+	  plusarg=$${bad%%:*}; name=selftest_$${plusarg%%=*}; \
+	  if $(call past_bound_run,$(PAST_BOUND_STEPS) +$$plusarg,$$name) > $(PAST_BOUND_LOGS)/$$name.out 2>&1; then \
+	    echo "irc_tb_past_bound passed with +$$plusarg"; exit 1; \
+	  fi; \
+	  grep -m 2 "BENCH FAIL at.*$${bad#*:}" $(PAST_BOUND_LOGS)/$$name.log || \
+	    { echo "irc_tb_past_bound failed with +$$plusarg, but not on its check"; exit 1; }; \
+	  echo "irc_tb_past_bound fails with +$$plusarg, as it should"; \
+	done
 
 # -----------------------------------------------------------------------------
 # Mutant proofs on the derivative's sources
 # -----------------------------------------------------------------------------
 
-# The proofs of slice mutants 90 and 95 read rtl/ of the folder that they
-# run in, so they run in a tree that holds the derivative's RTL.
-DUAL_PROOFS := $(DUAL_BUILD)/mutants
+# The proofs of slice mutants 90 and 95 and top mutant 99 read rtl/ of the
+# folder that they run in, so they run in a tree that holds the derivative's
+# RTL. Mutant 99 is proved with the slice's own multiplier count.
+DUAL_PROOFS   := $(DUAL_BUILD)/mutants
+DUAL_NUM_CMUL := 2
 
 .PHONY: dual-mutant-proofs
 
 dual-mutant-proofs: $(DUAL_SOURCE)/applied
 	rm -rf $(DUAL_PROOFS)
-	mkdir -p $(DUAL_PROOFS)/tree $(DUAL_PROOFS)/m90 $(DUAL_PROOFS)/m95
+	mkdir -p $(DUAL_PROOFS)/tree $(DUAL_PROOFS)/m90 $(DUAL_PROOFS)/m95 $(DUAL_PROOFS)/m99
 	cp -r $(DUAL_SOURCE)/rtl $(DUAL_PROOFS)/tree/
 	ln -s $(CURDIR)/tests $(DUAL_PROOFS)/tree/tests
 	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m95/prove.sh $(DUAL_PROOFS)/m95 \
@@ -139,7 +187,7 @@ dual-signoff-runs:
 # The project's own checks of the derivative's layouts, each run after a
 # failure
 DUAL_OWN_STEPS := check-targets xcheck scan-slice scan-top flat-timing signoff-scripts check-withdrawn-layout \
-                  check-floorplan
+                  check-floorplan bench-past-bound
 
 dual-own: $(DUAL_SOURCE)/applied
 	$(call run_steps,$(addprefix dual-,$(DUAL_OWN_STEPS)))

@@ -66,6 +66,13 @@ module irc_tb_credits;
   int          run_peak [16];
   longint      run_stall_cycles;
 
+  // each stall, for benches around this one
+  event        stall_seen;
+  int          stall_slice;
+  int          stall_site;
+  int          stall_carrier;
+  longint      stall_wait;
+
   always @(bench.record_taken) begin
     decode_queue.push_back(bench.taken_record);
   end
@@ -140,6 +147,11 @@ module irc_tb_credits;
       credit_stall_cycles[index] += wait_cycles;
       run_stall_cycles += wait_cycles;
       stall_records++;
+      stall_slice   = slice;
+      stall_site    = index % 2;
+      stall_carrier = int'(port_header[slice][4:1]);
+      stall_wait    = wait_cycles;
+      ->stall_seen;
       if (stall_records <= 4) begin
         bench.note($sformatf("credit stall: slice %0d site %0d carrier %0d group %0d rb %0d waited %0d cycles",
                              slice, index % 2, port_header[slice][4:1], port_header[slice][16:14],
