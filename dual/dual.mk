@@ -150,6 +150,15 @@ dual-mutant-proofs: $(DUAL_SOURCE)/applied
 	  "if (pair_valid && pair_index == 3'd0) begin" "if (pair_valid && 1'b1) begin" \
 	  > $(DUAL_PROOFS)/m90/prove.log 2>&1 || { tail -n 20 $(DUAL_PROOFS)/m90/prove.log; exit 1; }
 	@tail -n 1 $(DUAL_PROOFS)/m90/prove.log
+	@grep -q "parameter int NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(DUAL_PROOFS)/tree/rtl/slice/irc_slice.sv || \
+	 { echo "the derivative's slice does not set NUM_CMUL = $(DUAL_NUM_CMUL)"; exit 1; }
+	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m99/prove.sh $(DUAL_PROOFS)/m99 \
+	  "        if (start) begin" "        if (1'b1) begin" $(DUAL_NUM_CMUL) \
+	  > $(DUAL_PROOFS)/m99/prove.log 2>&1 || { tail -n 20 $(DUAL_PROOFS)/m99/prove.log; exit 1; }
+	@grep -q "successful proof by k-induction" $(DUAL_PROOFS)/m99/prove.log && \
+	 grep -q "mutant 99 proved equivalent with NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(DUAL_PROOFS)/m99/prove.log || \
+	 { echo "mutant 99 was not proved equivalent on the derivative, see $(DUAL_PROOFS)/m99/prove.log"; exit 1; }
+	@tail -n 1 $(DUAL_PROOFS)/m99/prove.log
 
 # -----------------------------------------------------------------------------
 # Sign-off

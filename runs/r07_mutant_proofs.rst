@@ -313,6 +313,17 @@ reciprocal). Both are pipelines with no other state and neither is
 mutated, so the real pair meets that bound, and the proof holds for them.
 The SMT solver did not finish with the real multipliers in both copies.
 
+Correction (run R17): with the Yosys of this machine, the script of this
+run tied the free models' outputs to 0 before the proof (opt_clean left
+them undriven and setundef -init -zero set them), so the proof as run
+here compared engines whose multiplier and reciprocal always gave 0, not
+free ones. prove.sh now cuts those outputs to free values first and
+counts them, and the proof with truly free models needed one more
+invariant, the scale bit of each live multiplier stage (129 assertions in
+place of 123). make mutant-proofs-99 proves mutant 99 with it, at
+NUM_CMUL = 1 in 7 minutes 59 s and at NUM_CMUL = 2 in the derivative's
+tree (runs/r17_mutant_99_two_multipliers.rst).
+
 The mutant is drawn from the current irc_ldl_engine.sv by the one
 replacement (the start test of that block is indented by eight spaces,
 the other by six). The miter, the free models and the generator are kept

@@ -25,7 +25,7 @@ module irc_cmul (
     acc_1   <= acc;
   end
 
-  // left undriven: any value in every cycle
+  // left undriven, and cut to any value in every cycle by prove.sh
   logic [31:0] result_free;
   logic [31:0] lower_free;
 

@@ -2,14 +2,16 @@
 # =============================================================================
 # prove.sh  --  top mutant 99 against the RTL, proved by k-induction
 # =============================================================================
-# Usage, from the repository root: prove.sh OUT FROM TO
+# Usage, from the repository root: prove.sh OUT FROM TO [NUM_CMUL]
 # The mutant is rtl/slice/irc_ldl_engine.sv with FROM replaced by TO on one
-# line. Exit status: 0 proved, 1 counterexample, 2 no verdict.
+# line. Both engines are built with NUM_CMUL multipliers (1 if not given).
+# Exit status: 0 proved, 1 counterexample, 2 no verdict.
 set -euo pipefail
 
 out=$1
 from=$2
 to=$3
+num_cmul=${4:-1}
 here=$PWD/tests/mutants/m99
 rtl=$PWD/rtl
 python=${PYTHON:-python3}
@@ -34,7 +36,12 @@ PYTHON
 diff rtl/slice/irc_ldl_engine.sv "$out/irc_ldl_engine_m99.sv" || true
 
 # Phase tables of the microcode
-"$python" $here/gen_live.py rtl/slice/irc_ldl_sched_pkg.sv "$out/m99_live_pkg.sv" || exit 2
+"$python" $here/gen_live.py rtl/slice/irc_ldl_sched_pkg.sv "$out/m99_live_pkg.sv" "$num_cmul" || exit 2
+
+# The free outputs are cut to $anyseq before opt_clean, which ties
+# undriven nets to x, and setundef -zero would then hold them at 0. Each
+# copy has two per multiplier and four in the reciprocal.
+free=$((2 * (2 * num_cmul + 4)))
 
 # Both engines from all-zero registers, one-step induction
 cat > "$out/m99.sby" <<SBY
@@ -50,6 +57,9 @@ read_slang --top m99_miter --single-unit --ignore-timing irc_pkg.sv irc_ldl_sche
 hierarchy -top m99_miter
 proc
 flatten
+select -assert-count $free w:*_free
+cutpoint w:*_free
+select -assert-count $free t:\$anyseq
 memory -nordff
 opt_clean
 setundef -init -zero
@@ -71,7 +81,7 @@ cd "$out"
 sby -f m99.sby > sby.log 2>&1 || true
 grep -v "Treating undriven" sby.log | grep -E "summary|DONE"
 if grep -q "DONE (PASS" sby.log; then
-  echo "prove.sh: mutant 99 proved equivalent"
+  echo "prove.sh: mutant 99 proved equivalent with NUM_CMUL = $num_cmul"
   exit 0
 fi
 if grep -q "DONE (FAIL" sby.log; then

@@ -29,7 +29,7 @@ module irc_pivot_recip (
     pivot_6 <= pivot_5;
   end
 
-  // left undriven: any value in every cycle
+  // left undriven, and cut to any value in every cycle by prove.sh
   logic        valid_free;
   logic [15:0] mant_free;
   logic [2:0]  shift_free;
