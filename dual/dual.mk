@@ -206,6 +206,28 @@ dual-release:
 	$(SIGNOFF) run signoff/irc_top-dual.toml --release --out $(RELEASE_RUNS)/irc_top-dual
 
 # -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# The views of both derivative levels, then the top's pins against release
+# 1.1's by side, from the final layouts of make signoff; neither starts a
+# layout stage.
+.PHONY: dual-handoff-all dual-pin-moves
+
+DUAL_PIN_LAYOUTS := $(BUILD)/irc_top-eco/final/irc_top.def $(DUAL_BUILD)/irc_top/final/irc_top.def
+
+dual-handoff-all: $(DUAL_SOURCE)/applied
+	$(DUAL_MAKE) handoff
+	$(MAKE) --no-print-directory dual-pin-moves
+
+dual-pin-moves:
+	@for def in $(DUAL_PIN_LAYOUTS); do \
+	  test -s $$def || { echo "dual-pin-moves: $$def is missing; it is made by make signoff"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/handoff/dual
+	$(PYTHON) scripts/pin_moves.py $(DUAL_PIN_LAYOUTS) --out $(BUILD)/handoff/dual/pin_moves.txt
+
+# -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
 
