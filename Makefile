@@ -194,11 +194,15 @@ mutant-proofs-selftest:
 # current RTL. Each script exits 0 only on a proof.
 .PHONY: mutant-proofs-90 mutant-proofs-99
 
+# With the x values of its model free, the proof of mutant 90 found no
+# verdict in 50 minutes (run R17); it stops after M90_TIMEOUT and fails.
+M90_TIMEOUT ?= 20m
+
 mutant-proofs-90:
 	@mkdir -p $(BUILD)/mutants/m90
-	tests/mutants/m90/prove.sh $(BUILD)/mutants/m90 "if (pair_valid && pair_index == 3'd0) begin" \
+	timeout $(M90_TIMEOUT) tests/mutants/m90/prove.sh $(BUILD)/mutants/m90 "if (pair_valid && pair_index == 3'd0) begin" \
 	  "if (pair_valid && 1'b1) begin" > $(BUILD)/mutants/m90/prove.log 2>&1 \
-	  || { tail -n 20 $(BUILD)/mutants/m90/prove.log; exit 1; }
+	  || { tail -n 20 $(BUILD)/mutants/m90/prove.log; echo "mutant 90: no proof within $(M90_TIMEOUT)"; exit 1; }
 	@tail -n 1 $(BUILD)/mutants/m90/prove.log
 
 mutant-proofs-99:

@@ -127,7 +127,7 @@ dual-bench-past-bound-selftest: $(DUAL_DESIGN)
 # Mutant proofs on the derivative's sources
 # -----------------------------------------------------------------------------
 
-# The proofs of slice mutants 90 and 95 and top mutant 99 read rtl/ of the
+# The proofs of slice mutants 95 and 90 and top mutant 99 read rtl/ of the
 # folder that they run in, so they run in a tree that holds the derivative's
 # RTL. Mutant 99 is proved with the slice's own multiplier count.
 DUAL_PROOFS   := $(DUAL_BUILD)/mutants
@@ -146,10 +146,6 @@ dual-mutant-proofs: $(DUAL_SOURCE)/applied
 	@grep -q "No output asserted in 4 frames" $(DUAL_PROOFS)/m95/prove.log && \
 	 grep -q "Networks are equivalent" $(DUAL_PROOFS)/m95/prove.log || \
 	 { echo "mutant 95 was not proved equivalent on the derivative, see $(DUAL_PROOFS)/m95/prove.log"; exit 1; }
-	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m90/prove.sh $(DUAL_PROOFS)/m90 \
-	  "if (pair_valid && pair_index == 3'd0) begin" "if (pair_valid && 1'b1) begin" \
-	  > $(DUAL_PROOFS)/m90/prove.log 2>&1 || { tail -n 20 $(DUAL_PROOFS)/m90/prove.log; exit 1; }
-	@tail -n 1 $(DUAL_PROOFS)/m90/prove.log
 	@grep -q "parameter int NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(DUAL_PROOFS)/tree/rtl/slice/irc_slice.sv || \
 	 { echo "the derivative's slice does not set NUM_CMUL = $(DUAL_NUM_CMUL)"; exit 1; }
 	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m99/prove.sh $(DUAL_PROOFS)/m99 \
@@ -159,6 +155,11 @@ dual-mutant-proofs: $(DUAL_SOURCE)/applied
 	 grep -q "mutant 99 proved equivalent with NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(DUAL_PROOFS)/m99/prove.log || \
 	 { echo "mutant 99 was not proved equivalent on the derivative, see $(DUAL_PROOFS)/m99/prove.log"; exit 1; }
 	@tail -n 1 $(DUAL_PROOFS)/m99/prove.log
+	cd $(DUAL_PROOFS)/tree && timeout $(M90_TIMEOUT) tests/mutants/m90/prove.sh $(DUAL_PROOFS)/m90 \
+	  "if (pair_valid && pair_index == 3'd0) begin" "if (pair_valid && 1'b1) begin" \
+	  > $(DUAL_PROOFS)/m90/prove.log 2>&1 || \
+	  { tail -n 20 $(DUAL_PROOFS)/m90/prove.log; echo "mutant 90: no proof within $(M90_TIMEOUT)"; exit 1; }
+	@tail -n 1 $(DUAL_PROOFS)/m90/prove.log
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -166,6 +166,15 @@ free.
 Mutant 90
 =========
 
+Correction (run R17): the script of this proof set the model's x values
+to 0 before it made any of them free (setundef -init ran before
+setundef -anyseq), so the schedule masks read past step 59, which the
+proof below takes as free in each copy, were 0 in both, together with 78
+other x bits. With every x value free (tests/mutants/m90/aig.ys now cuts
+them first and counts 102), the bounded search and the invariant pass,
+but the correspondence step gave no verdict in 50 minutes, so mutant 90
+has no proof; make mutant-proofs-90 stops after 20 minutes and fails.
+
 The mutant is drawn in the slice at irc_joint_load.sv line 112, as
 "'pair_index == 3'd0' stuck at 1, in the logic of u_joint_load.state_next".
 An idle joint load then starts to fill on any pair word, not only on
@@ -322,7 +331,7 @@ counts them, and the proof with truly free models needed one more
 invariant, the scale bit of each live multiplier stage (129 assertions in
 place of 123). make mutant-proofs-99 proves mutant 99 with it, at
 NUM_CMUL = 1 in 7 minutes 59 s and at NUM_CMUL = 2 in the derivative's
-tree (runs/r17_mutant_99_two_multipliers.rst).
+tree (runs/r17_mutant_proofs.rst).
 
 The mutant is drawn from the current irc_ldl_engine.sv by the one
 replacement (the start test of that block is indented by eight spaces,
