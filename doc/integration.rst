@@ -686,29 +686,90 @@ scan_out[7] is static in functional operation.
 12 Release 2.0
 ==============
 
+12.1 Change
+-----------
+
 Release 2.0 is the two-carrier derivative (Farmington-IRC Specification,
 section 20). It has the ports, pin sides, clocks, modes and test protocol
 of release 1.1, and serves carriers c and c + 8 in slice c from reset, so
 a chip that uses all 16 carriers needs no carrier map write. VERSION reads
-0x00020000. The changes that the chip sees are given in the following
-table.
+0x00020000, and CARRIER_MAP1 resets to 0xFEDCBA98 (Farmington-IRC
+Interface Specification, section 6). The changes that the chip sees are
+given in the following table; the figures of release 2.0 come from its
+release run R18.
 
 =========================  ===========================  ===========================
 Item                       Release 1.1                  Release 2.0
 =========================  ===========================  ===========================
 top outline                650.160 x 260.010 um         660.960 x 264.330 um
+top area                   169,048 um2                  174,712 um2
 slice outline              149.958 x 100.710 um         152.658 x 102.330 um
+VERSION                    0x00010001                   0x00020000
 CARRIER_MAP1 at reset      0x00000000                   0xFEDCBA98
 carriers served            8                            16
 ingress load, all served   31.3% of link_clk beats      62.6% of link_clk beats
 egress load, all served    28.4% of core_clk beats      56.9% of core_clk beats
+power at the workload, TT  285.4 mW                     303.3 mW
+supply bumps               see section 5.3              744 VDD and 744 VSS sites
 =========================  ===========================  ===========================
+
+12.2 Pins
+---------
+
+Every pin keeps its side, and the north pins, which hold the AXI4-Lite
+interface and the clocks, keep their order and move as one with the
+centre of the north edge. Along the other sides the pin placer placed the
+pins afresh within their regions, so their order changes, and 214 of the
+579 pins are on another layer than in release 1.1. make dual-pin-moves
+compares the final layouts of the two tops and gave the following moves
+(lower left corner of the die at the origin in both).
+
+=====  ====  ======================  ======================
+Side   Pins  x move (um)             y move (um)
+=====  ====  ======================  ======================
+north  110   +5.440                  +4.320
+south  22    -12.288 to +13.536      0
+west   294   0 (within 0.008)        -30.684 to +37.152
+east   153   +10.793 to +10.807      -28.604 to +34.560
+=====  ====  ======================  ======================
+
+12.3 Skew between the sites
+---------------------------
 
 The two records of one pair must reach the ingress at most 4 us apart,
 counted per pair, so a difference of carrier order between the sites
 counts against the bound (Farmington-IRC Interface Specification, section
 7.1). This holds for release 1.x as well.
 
-The derivative is at its first full pass. Its hand-off views are not yet
-written, and the floorplan and bump figures of sections 1 to 9 are those
-of release 1.x.
+Past the bound the behaviour of release 2.0 is given in the Farmington-IRC
+Interface Specification, section 7.5. In short: with one slice past the
+bound at a steady pair difference, the ingress stalls once per RB time for
+at most 38 + 2c cycles (44 cycles, 51 ns, in column 3), INGRESS_HOLD
+counts the stall less one cycle, and the other slices lose no record;
+past about 3,548 cycles the late records are dropped by age and counted,
+and the ingress does not stall. A difference that moves through that
+window while records are out, or several slices past the bound at once,
+can stall the ingress for hundreds of cycles, without hold and without
+being counted in INGRESS_HOLD (run R16); the chip should keep the sites
+within the bound.
+
+12.4 Hand-off views
+-------------------
+
+make dual-handoff-all writes the views of both derivative levels, with
+the files of section 2, into build/handoff/dual/irc_slice/ and
+build/handoff/dual/irc_top/, from the final databases and the sign-off
+runs irc_slice-dual and irc_top-dual, reads every mode and corner back
+alone, and writes the pin moves of section 12.2 to
+build/handoff/dual/pin_moves.txt. In run R18 every mode and corner of
+both levels read back within 0.001 ps of the final database.
+
+12.5 Scan and clocks
+--------------------
+
+The derivative's slice chains start and end beside their scan ports on
+the spine edge (Farmington-IRC Specification, section 20.8), so the
+chains of the top keep the order of section 8 with these lengths:
+11,598 flops on each core_clk chain but chain 7 (11,596), 187 on the
+ctl_clk chain and 2,340 on the link_clk chain. The clock plan of section
+3 stands.

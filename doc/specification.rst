@@ -1449,11 +1449,11 @@ those of section 15.2.
 
 The derivative's RTL is frozen at commit de1d794: the RTL hunks of its
 patch have not changed since. Its outlines, 152.658 x 102.330 um for the
-slice and 660.960 x 264.330 um for the top, are the die area goals of
-irc_slice-dual and irc_top-dual. Both configurations include the locked
-limits of their own names, with the targets of release 1.x, the
-throughput goal of 104 cycles per RB and the cell ceilings of review
-finding D1. make signoff builds and signs off the three configurations of
+slice and 660.960 x 264.330 um for the top, are the die area goals of the
+locked limits of irc_slice-dual and irc_top-dual (15,622 and 174,712
+um^2). Both configurations include the locked limits of their own names,
+with the targets of release 1.x, the throughput goal of 104 cycles per RB
+and the cell ceilings of review finding D1. make signoff builds and signs off the three configurations of
 release 1.x and the two of the derivative in one run, one sign-off run at
 a time.
 
@@ -1463,5 +1463,8 @@ configurations. Flat timing of the two levels misses by 25.6 ps in func at
 SS, on the path from the last flop of a slice's scan chain 3 to the top's
 scan_out[7], because the chain ends on the slice's far side from its
 scan_out pin. The closure of the derivative ends every slice chain next to
-its pin.
+its pins (run R15): the derivative's slice stitches each chain through a
+sector around its scan ports, outwards and back, while release 1.x keeps
+its bands and its layouts. Flat timing then passes in both modes at SS and
+FF, with +40.6 ps on the worst path out of a slice.
 

@@ -313,3 +313,20 @@ untried ways out are an invariant "running implies step below 60" proved
 by PDR along with the present one, or a record that states that the
 masks read 0 past step 59.
 
+
+10 The targets after the change
+===============================
+
+make dual-mutant-proofs now runs the proofs of mutants 95 and 99 before
+that of mutant 90, and stops the latter after M90_TIMEOUT (20 minutes).
+Its run in the development build at commit b68b87f took 28 minutes 31 s
+and ended with status 2::
+
+    prove.sh: mutant 99 proved equivalent with NUM_CMUL = 2
+    Property proved.  Time =     0.56 sec
+    mutant 90: no proof within 20m
+
+Mutant 95 was proved (its log holds "No output asserted in 4 frames" and
+"Networks are equivalent"), mutant 99 was proved, and mutant 90 passed
+its bounded search and its invariant but reached no verdict on the
+correspondence. make mutant-proofs-90 of release 1.x stops the same way.

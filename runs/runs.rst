@@ -33,6 +33,12 @@ r13_derivative_placement.rst       irc_slice    placement      +19.2      0     
 r13_derivative_placement.rst       irc_top      placement      -154.3     -536    +14.8    n/a       n/a  n/a
 r14_derivative_first_pass.rst      irc_slice    sign-off       +42.6      0       +3.4     0         0    7,954
 r14_derivative_first_pass.rst      irc_top      sign-off       +4.9       0       +14.6    n/a       0    6,596
+r15_scan_chain_ends.rst            irc_slice    sign-off       +35.6      0       +8.1     0         0    7,987
+r15_scan_chain_ends.rst            irc_top      sign-off       +28.8      0       +2.4     n/a       0    6,958
+r16_past_bound.rst                 irc_top      bench          n/a        n/a     n/a      n/a       n/a  n/a
+r17_mutant_proofs.rst              both         proofs         n/a        n/a     n/a      n/a       n/a  n/a
+r18_release_2_0.rst                irc_slice    release        +35.6      0       +8.1     0         0    7,987
+r18_release_2_0.rst                irc_top      release        +28.8      0       +2.4     n/a       0    6,958
 =================================  ===========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;

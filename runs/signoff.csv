@@ -13,18 +13,18 @@ irc_slice,synth_cells,39392
 irc_slice,timed_endpoints,44974
 irc_slice,wire_length_um,331346
 irc_slice-dual,bench_rb_interval_cycles,91
-irc_slice-dual,cell_area_um2,7953.86
+irc_slice-dual,cell_area_um2,7987.26
 irc_slice-dual,core_area_um2,15075.4
 irc_slice-dual,die_area_um2,15621.5
 irc_slice-dual,excepted_endpoints,0
 irc_slice-dual,exceptions,4
-irc_slice-dual,hold_slack_ns,0.003381
+irc_slice-dual,hold_slack_ns,0.008065
 irc_slice-dual,period_ns,1.16257
-irc_slice-dual,power_mw,36.0551
-irc_slice-dual,setup_slack_ns,0.042613
+irc_slice-dual,power_mw,35.7807
+irc_slice-dual,setup_slack_ns,0.035606
 irc_slice-dual,synth_cells,41139
 irc_slice-dual,timed_endpoints,44424
-irc_slice-dual,wire_length_um,348342
+irc_slice-dual,wire_length_um,334172
 irc_top,bench_rb_interval_cycles,168
 irc_top,cell_area_um2,6608.46
 irc_top,core_area_um2,29568.2
@@ -40,19 +40,19 @@ irc_top,synth_cells,27836
 irc_top,timed_endpoints,37457
 irc_top,wire_length_um,493064
 irc_top-dual,bench_rb_interval_cycles,91
-irc_top-dual,cell_area_um2,6596.15
+irc_top-dual,cell_area_um2,6957.93
 irc_top-dual,core_area_um2,30061
 irc_top-dual,die_area_um2,174712
 irc_top-dual,excepted_endpoints,1180
 irc_top-dual,exceptions,18
-irc_top-dual,hold_slack_ns,0.014559
+irc_top-dual,hold_slack_ns,0.002396
 irc_top-dual,max_delays_ns,3.72257
 irc_top-dual,period_ns,1.16257
-irc_top-dual,power_mw,305.09
-irc_top-dual,setup_slack_ns,0.00494
+irc_top-dual,power_mw,303.258
+irc_top-dual,setup_slack_ns,0.028813
 irc_top-dual,synth_cells,28431
 irc_top-dual,timed_endpoints,37721
-irc_top-dual,wire_length_um,507122
+irc_top-dual,wire_length_um,520899
 irc_top-eco,bench_rb_interval_cycles,168
 irc_top-eco,cell_area_um2,6644.16
 irc_top-eco,core_area_um2,29568.2
