@@ -194,8 +194,8 @@ mutant-proofs-selftest:
 # current RTL. Each script exits 0 only on a proof.
 .PHONY: mutant-proofs-90 mutant-proofs-99
 
-# With the x values of its model free, the proof of mutant 90 found no
-# verdict in 50 minutes (run R17); it stops after M90_TIMEOUT and fails.
+# The proof of mutant 90 with every x value free takes about 9 minutes; a
+# run without a verdict stops after M90_TIMEOUT and fails.
 M90_TIMEOUT ?= 20m
 
 mutant-proofs-90:

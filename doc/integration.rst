@@ -594,7 +594,8 @@ The following limits apply to the delivered block.
   are not caught by the sign-off bench. Slice mutant 9 (cred_paired two
   cycles early) is caught by the port bench, make bench-ports, and
   mutants 90, 95 and 99 change no output, as make mutant-proofs,
-  mutant-proofs-90 and mutant-proofs-99 prove.
+  mutant-proofs-90 and mutant-proofs-99 prove, and make
+  dual-mutant-proofs for release 2.0 (run R17).
 
 
 11 Release 1.1

@@ -172,8 +172,11 @@ setundef -anyseq), so the schedule masks read past step 59, which the
 proof below takes as free in each copy, were 0 in both, together with 78
 other x bits. With every x value free (tests/mutants/m90/aig.ys now cuts
 them first and counts 102), the bounded search and the invariant pass,
-but the correspondence step gave no verdict in 50 minutes, so mutant 90
-has no proof; make mutant-proofs-90 stops after 20 minutes and fails.
+but the correspondence step gave no verdict in 50 minutes. With a second
+constraint, that no copy's joint load runs past its last step, proved by
+PDR together with the first, mutant 90 is proved with every x value free
+at both releases (make mutant-proofs-90 in 534 s, runs/r17_mutant_proofs.rst,
+section 11); the result lines below are those of the old model.
 
 The mutant is drawn in the slice at irc_joint_load.sv line 112, as
 "'pair_index == 3'd0' stuck at 1, in the logic of u_joint_load.state_next".

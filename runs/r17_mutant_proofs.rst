@@ -330,3 +330,155 @@ Mutant 95 was proved (its log holds "No output asserted in 4 frames" and
 "Networks are equivalent"), mutant 99 was proved, and mutant 90 passed
 its bounded search and its invariant but reached no verdict on the
 correspondence. make mutant-proofs-90 of release 1.x stops the same way.
+
+11 Mutant 90 with every x value free
+====================================
+
+The correspondence step of mutant 90 was then given one more proved
+constraint, and the proof closed with every x value free.
+
+11.1 Design
+-----------
+
+Mutant 90 sticks the test ``pair_index == 3'd0`` at 1 in the IDLE branch of
+``state_next`` in irc_joint_load.sv (line 112). The proof compares two copies
+of the pair path (pair reader and joint load, original and mutant) with free,
+shared inputs and every register at zero. The claim is still that every
+output of the reader and of the joint load agrees in every cycle.
+
+In the joint load, one 6-bit step counter runs the load. The schedule masks
+(TERM_STEPS, SCALE_STEPS, EMIT_STEPS) have 60 bits (steps 0 to 59, LAST_STEP
+= 59), so a read at steps 60 to 63 gives x. The committed aig.ys cuts all 102
+x bits of the model to ``$anyseq`` before the registers are set to zero, so
+these reads are free and independent in the two copies.
+
+11.2 Change
+-----------
+
+Before this change the bounded search and the PDR invariant passed, but
+signal correspondence gave no verdict in 50 minutes. Its inductive step also
+covers states in which ``running`` is high and the step counter is past 59.
+There, the term, scale and emit strobes of the two copies read different free
+bits, so the correspondence cannot close.
+
+The miter's constraint output ``outside`` now also rises when either copy's
+joint load runs past its last step. It is the OR of the following conditions.
+
+==================  =====================================================
+Term                Condition
+==================  =====================================================
+idle_not_first      original load in IDLE sees pair_valid with
+                    pair_index other than 0 (unchanged)
+past_last[copy]     ``running && step > LAST_STEP`` in the joint load of
+                    copy 0 or copy 1
+==================  =====================================================
+
+The bound is read from the joint load's own LAST_STEP parameter, so it
+follows the RTL. As before, ABC proves by PDR that ``outside`` never rises
+from the zero reset state, and scorr then uses it as a constraint (``-N 1``).
+Because PDR proves the constraint over every reachable state, it takes none
+of them out of the claim. aig.ys and the x count it asserts (102) are
+unchanged, and no x value is held at 0.
+
+The bound holds for the following reasons. RUN is entered only from WAIT,
+and ``step`` is cleared in every cycle in which the state is not RUN, so a
+run starts at step 0. In RUN the counter increments once a cycle. At step
+LAST_STEP ``state_next`` is IDLE, so the counter reaches 60 only in the
+cycle after the run, with the state already IDLE, and it is cleared again in
+the next cycle. A reset sets the state to IDLE. The mutation changes only
+the exit from IDLE (to FILL), so the same argument holds in the mutant copy.
+
+The files changed are the following.
+
+======================================  =============================================
+File                                    Change
+======================================  =============================================
+tests/mutants/m90/m90_miter.sv          ``outside`` extended by past_last[0] and
+                                        past_last[1]
+tests/mutants/m90/prove.sh              comment of the PDR step only
+======================================  =============================================
+
+11.3 Runs
+---------
+
+The proofs were run with::
+
+    make mutant-proofs-90
+    make dual-mutant-proofs
+
+The release 1.x run (M90_TIMEOUT = 20 minutes) gave these result lines::
+
+    m90  :  i/o =  451/    2  lat = 5038  and =  68537  lev = 51
+    No output asserted in 20 frames. Resource limit reached (conf limit 0). Time =   185.08 sec
+    Property proved.  Time =     0.40 sec
+    m90  :  i/o =  451/    2(c=1)  lat =   60  and =    230  lev = 15
+    m90  :  i/o =  451/    1  lat =    0  and =      0  lev =  0
+    The network has no latches. Running CEC.
+    UNSATISFIABLE  Time =     0.00 sec
+    prove.sh: mutant 90 proved equivalent
+
+The model has 451 inputs (243 port bits and 208 ``$anyseq`` bits), 10 AND
+nodes more than the model of run R17 (68,527). After scorr only the
+constraint's logic is left, and once it is folded in, the output is the
+constant 0. A separate run of the correspondence step alone on the same
+model took 5 min 41 s.
+
+The wall times are given in the following table. The runs overlapped, with
+at most three solver processes at a time.
+
+==============================================  ===========  =========================
+Run                                             Wall time    Result
+==============================================  ===========  =========================
+``make mutant-proofs-90`` (release 1.x)         534 s        proved, status 0
+``make dual-mutant-proofs`` (release 2.0)       882 s        all three proved, status 0
+==============================================  ===========  =========================
+
+The release 2.0 run proved mutant 95 ("Networks are equivalent"), mutant 99
+("mutant 99 proved equivalent with NUM_CMUL = 2") and then mutant 90. Its
+m90 model is the same AIG as that of release 1.x (same md5), because the
+derivative leaves irc_joint_load.sv and irc_pair_reader.sv unchanged. Its
+result lines are the same apart from the times::
+
+    No output asserted in 20 frames. Resource limit reached (conf limit 0). Time =   181.24 sec
+    Property proved.  Time =     0.39 sec
+    UNSATISFIABLE  Time =     0.00 sec
+    prove.sh: mutant 90 proved equivalent
+
+11.4 Controls
+-------------
+
+The script must fail on mutants that do change an output. Two were run with
+the same prove.sh, one early and one late in a load.
+
+The first control is R07's joint load whose pair_ready resets to 1::
+
+    tests/mutants/m90/prove.sh build/mutants/m90-control \
+      "pair_ready <= 1'b0;" "pair_ready <= 1'b1;"
+
+It exits with status 1 after 7 s on::
+
+    Output 0 of miter "m90" was asserted in frame 1. Time =     0.14 sec
+    prove.sh: counterexample
+
+The second control raises ld_last one entry early, which no bounded search
+of 10 cycles can reach::
+
+    tests/mutants/m90/prove.sh build/mutants/m90-control-late \
+      "ld_last  <= emit && entry == 6'(LAST_ENTRY);" \
+      "ld_last  <= emit && entry == 6'(LAST_ENTRY - 1);"
+
+The bounded search and the PDR invariant pass, and the correspondence step
+under the constraint finds a difference. The script exits with status 2
+after 562 s on::
+
+    No output asserted in 20 frames. Resource limit reached (conf limit 0). Time =   204.66 sec
+    Property proved.  Time =     0.54 sec
+    m90  :  i/o =  451/    2(c=1)  lat =   76  and =    353  lev = 19
+    m90  :  i/o =  451/    1  lat =   77  and =    355  lev = 19
+    Output 0 of miter "m90" was asserted in frame 143. Time =     0.17 sec
+    Networks are NOT EQUIVALENT.  Time =     3.40 sec
+
+Neither control is reported equivalent. Note that prove.sh looks for a
+counterexample only in the bounded search, so a difference found by the
+last step gives status 2 (no verdict) rather than 1.
+

@@ -62,10 +62,22 @@ module m90_miter
 
   assign differ = out[0] != out[1];
 
-  // An idle original load sees a pair word other than 0. The proof shows
-  // that this never happens, then takes it as a constraint.
-  assign outside = g_copy[0].u_context.g_load.u_joint_load.state == 2'd0
-                && g_copy[0].u_context.pair_valid
-                && g_copy[0].u_context.pair_index != 3'd0;
+  // An idle original load sees a pair word other than 0, or a load of
+  // either copy runs past its last step, where the schedule masks read x.
+  // The proof shows that neither ever happens, then takes both as a
+  // constraint.
+  logic idle_not_first;
+  logic past_last [2];
+
+  assign idle_not_first = g_copy[0].u_context.g_load.u_joint_load.state == 2'd0
+                       && g_copy[0].u_context.pair_valid
+                       && g_copy[0].u_context.pair_index != 3'd0;
+  assign past_last[0]   = g_copy[0].u_context.g_load.u_joint_load.running
+                       && g_copy[0].u_context.g_load.u_joint_load.step
+                          > g_copy[0].u_context.g_load.u_joint_load.LAST_STEP;
+  assign past_last[1]   = g_copy[1].u_context.g_load.u_joint_load.running
+                       && g_copy[1].u_context.g_load.u_joint_load.step
+                          > g_copy[1].u_context.g_load.u_joint_load.LAST_STEP;
+  assign outside        = idle_not_first || past_last[0] || past_last[1];
 
 endmodule

@@ -52,7 +52,7 @@ if grep -q "was asserted in frame" bmc.log; then
 fi
 grep -q "No output asserted in 20 frames" bmc.log || exit 2
 
-# The idle load sees only word 0
+# The idle load sees only word 0, and no load runs past its last step
 yosys-abc -c "read_aiger m90.aig; strash; cone -O 1; pdr" | tee invariant.log
 grep -q "Property proved" invariant.log || exit 2
 
