@@ -135,31 +135,36 @@ DUAL_NUM_CMUL := 2
 
 .PHONY: dual-mutant-proofs
 
-dual-mutant-proofs: $(DUAL_SOURCE)/applied
-	rm -rf $(DUAL_PROOFS)
-	mkdir -p $(DUAL_PROOFS)/tree $(DUAL_PROOFS)/m90 $(DUAL_PROOFS)/m95 $(DUAL_PROOFS)/m99
-	cp -r $(DUAL_SOURCE)/rtl $(DUAL_PROOFS)/tree/
-	ln -s $(CURDIR)/tests $(DUAL_PROOFS)/tree/tests
-	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m95/prove.sh $(DUAL_PROOFS)/m95 \
-	  "bcast_hold_q  <= 1'b0;" "bcast_hold_q  <= 1'b1;" > $(DUAL_PROOFS)/m95/prove.log 2>&1 \
-	  || { tail -n 20 $(DUAL_PROOFS)/m95/prove.log; exit 1; }
-	@grep -q "No output asserted in 4 frames" $(DUAL_PROOFS)/m95/prove.log && \
-	 grep -q "Networks are equivalent" $(DUAL_PROOFS)/m95/prove.log || \
-	 { echo "mutant 95 was not proved equivalent on the derivative, see $(DUAL_PROOFS)/m95/prove.log"; exit 1; }
-	@grep -q "parameter int NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(DUAL_PROOFS)/tree/rtl/slice/irc_slice.sv || \
+# $(call mutant_proofs,SOURCE FOLDER,PROOF FOLDER)
+define mutant_proofs
+	rm -rf $(2)
+	mkdir -p $(2)/tree $(2)/m90 $(2)/m95 $(2)/m99
+	cp -r $(1)/rtl $(2)/tree/
+	ln -s $(CURDIR)/tests $(2)/tree/tests
+	cd $(2)/tree && PYTHON=$(PYTHON) tests/mutants/m95/prove.sh $(2)/m95 \
+	  "bcast_hold_q  <= 1'b0;" "bcast_hold_q  <= 1'b1;" > $(2)/m95/prove.log 2>&1 \
+	  || { tail -n 20 $(2)/m95/prove.log; exit 1; }
+	@grep -q "No output asserted in 4 frames" $(2)/m95/prove.log && \
+	 grep -q "Networks are equivalent" $(2)/m95/prove.log || \
+	 { echo "mutant 95 was not proved equivalent on the derivative, see $(2)/m95/prove.log"; exit 1; }
+	@grep -q "parameter int NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(2)/tree/rtl/slice/irc_slice.sv || \
 	 { echo "the derivative's slice does not set NUM_CMUL = $(DUAL_NUM_CMUL)"; exit 1; }
-	cd $(DUAL_PROOFS)/tree && PYTHON=$(PYTHON) tests/mutants/m99/prove.sh $(DUAL_PROOFS)/m99 \
+	cd $(2)/tree && PYTHON=$(PYTHON) tests/mutants/m99/prove.sh $(2)/m99 \
 	  "        if (start) begin" "        if (1'b1) begin" $(DUAL_NUM_CMUL) \
-	  > $(DUAL_PROOFS)/m99/prove.log 2>&1 || { tail -n 20 $(DUAL_PROOFS)/m99/prove.log; exit 1; }
-	@grep -q "successful proof by k-induction" $(DUAL_PROOFS)/m99/prove.log && \
-	 grep -q "mutant 99 proved equivalent with NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(DUAL_PROOFS)/m99/prove.log || \
-	 { echo "mutant 99 was not proved equivalent on the derivative, see $(DUAL_PROOFS)/m99/prove.log"; exit 1; }
-	@tail -n 1 $(DUAL_PROOFS)/m99/prove.log
-	cd $(DUAL_PROOFS)/tree && timeout $(M90_TIMEOUT) tests/mutants/m90/prove.sh $(DUAL_PROOFS)/m90 \
+	  > $(2)/m99/prove.log 2>&1 || { tail -n 20 $(2)/m99/prove.log; exit 1; }
+	@grep -q "successful proof by k-induction" $(2)/m99/prove.log && \
+	 grep -q "mutant 99 proved equivalent with NUM_CMUL = $(DUAL_NUM_CMUL)$$" $(2)/m99/prove.log || \
+	 { echo "mutant 99 was not proved equivalent on the derivative, see $(2)/m99/prove.log"; exit 1; }
+	@tail -n 1 $(2)/m99/prove.log
+	cd $(2)/tree && timeout $(M90_TIMEOUT) tests/mutants/m90/prove.sh $(2)/m90 \
 	  "if (pair_valid && pair_index == 3'd0) begin" "if (pair_valid && 1'b1) begin" \
-	  > $(DUAL_PROOFS)/m90/prove.log 2>&1 || \
-	  { tail -n 20 $(DUAL_PROOFS)/m90/prove.log; echo "mutant 90: no proof within $(M90_TIMEOUT)"; exit 1; }
-	@tail -n 1 $(DUAL_PROOFS)/m90/prove.log
+	  > $(2)/m90/prove.log 2>&1 || \
+	  { tail -n 20 $(2)/m90/prove.log; echo "mutant 90: no proof within $(M90_TIMEOUT)"; exit 1; }
+	@tail -n 1 $(2)/m90/prove.log
+endef
+
+dual-mutant-proofs: $(DUAL_SOURCE)/applied
+	$(call mutant_proofs,$(DUAL_SOURCE),$(DUAL_PROOFS))
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -54,6 +54,53 @@ dual-eco-check-patch:
 	  echo "the patches do not apply to the 1.0 files as written"; exit 1; \
 	fi
 
+# The lock, design and bench checks of both 2.1 configurations, on the
+# patched sources alone
+.PHONY: dual-eco-quick
+
+dual-eco-quick: $(DUAL_ECO_SOURCE)/applied
+	status=0; \
+	$(SIGNOFF) run signoff/irc_slice-dual-eco.toml --only lock,design,bench --out $(BUILD)/signoff/quick_slice_dual_eco || status=1; \
+	$(SIGNOFF) run signoff/irc_top-dual-eco.toml --only lock,design,bench --out $(BUILD)/signoff/quick_top_dual_eco || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Sign-off of both 2.1 levels
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff-run-slice-dual-eco signoff-run-top-dual-eco signoff-release-dual-eco dual-eco-own-all
+
+signoff-run-slice-dual-eco:
+	$(SIGNOFF) run signoff/irc_slice-dual-eco.toml $(SIGNOFF_FLAGS)
+
+signoff-run-top-dual-eco:
+	$(SIGNOFF) run signoff/irc_top-dual-eco.toml $(SIGNOFF_FLAGS)
+
+# The release bars of both 2.1 levels side by side, once make signoff has
+# passed; the top's run reads the slice's recorded run.
+signoff-release-dual-eco:
+	@mkdir -p $(RELEASE_RUNS)
+	status=0; \
+	$(SIGNOFF) run signoff/irc_slice-dual-eco.toml --release --out $(RELEASE_RUNS)/irc_slice-dual-eco \
+	  > $(RELEASE_RUNS)/irc_slice-dual-eco.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/irc_top-dual-eco.toml --release --out $(RELEASE_RUNS)/irc_top-dual-eco \
+	  > $(RELEASE_RUNS)/irc_top-dual-eco.log 2>&1 || status=1; \
+	wait $$slice || status=1; \
+	tail -n 1 $(RELEASE_RUNS)/irc_slice-dual-eco.log $(RELEASE_RUNS)/irc_top-dual-eco.log; \
+	exit $$status
+
+# The project's own checks of release 2.1, each run after a failure
+DUAL_ECO_OWN_STEPS := dual-eco-own dual-eco-bench-credits dual-eco-bench-hold-rule dual-eco-bench-hold-rule-selftest
+
+dual-eco-own-all:
+	$(call run_steps,$(DUAL_ECO_OWN_STEPS))
+
+# The proofs of slice mutants 95 and 90 and top mutant 99 on the 2.1 RTL
+.PHONY: dual-eco-mutant-proofs
+
+dual-eco-mutant-proofs: $(DUAL_ECO_SOURCE)/applied
+	$(call mutant_proofs,$(DUAL_ECO_SOURCE),$(DUAL_ECO_BUILD)/mutants)
+
 # -----------------------------------------------------------------------------
 # Any target of this Makefile in the 2.1 build folder: make dual-eco-TARGET
 # -----------------------------------------------------------------------------
@@ -82,5 +129,82 @@ dual-eco-bench: $(DUAL_ECO_DESIGN)
 dual-eco-bench-credits: $(DUAL_ECO_DESIGN)
 	$(DUAL_ECO_PORT_MAKE) PORT_BENCH=tests/dual/irc_tb_credits.sv PORT_TOP=irc_tb_credits \
 	  PORT_LOGS=$(DUAL_ECO_BUILD)/tests/credits bench-ports
+
+# The runs of the hold rule past the skew bound, in a wrapper around the
+# credit checks. Each run logs in a folder of its own, and make
+# dual-eco-bench-hold-rule goes on through all six after a failure.
+.PHONY: dual-eco-bench-hold-rule dual-eco-bench-hold-rule-selftest dual-eco-bench-hold-rule-ci
+
+HOLD_RULE_BENCH := tests/dual/irc_tb_credits.sv tests/dual-eco/irc_tb_hold_rule.sv
+HOLD_RULE_LOGS  := $(DUAL_ECO_BUILD)/tests
+HOLD_RULE_RUNS  := past_bound_21:13 silent_window:14 two_past:15 remap_mid:16 stop_age:17 stop_bound:18
+
+hold_rule_seed = $(lastword $(subst :, ,$(filter $(1):%,$(HOLD_RULE_RUNS))))
+
+# $(call hold_rule_run,PLUSARGS,FOLDER,LOG NAME)
+hold_rule_run = $(DUAL_ECO_PORT_MAKE) PORT_BENCH="$(HOLD_RULE_BENCH)" PORT_TOP=irc_tb_hold_rule \
+                  PORT_LOGS=$(HOLD_RULE_LOGS)/$(2) PORT_PLUSARGS="$(1)" PORT_RUN=$(3) bench-ports-extra
+
+dual-eco-bench-run-%: $(DUAL_ECO_DESIGN)
+	@test -n "$(call hold_rule_seed,$*)" || { echo "no hold rule run $*"; exit 1; }
+	@mkdir -p $(HOLD_RULE_LOGS)/$*
+	$(call hold_rule_run,+test=$* +seed=$(call hold_rule_seed,$*),$*,$*) || \
+	  { grep -h "^FIGURE $*" $(HOLD_RULE_LOGS)/$*/$*.log; exit 1; }
+	@grep -h "^FIGURE $*" $(HOLD_RULE_LOGS)/$*/$*.log
+
+dual-eco-bench-hold-rule: $(DUAL_ECO_DESIGN)
+	@status=0; \
+	for run in $(foreach run,$(HOLD_RULE_RUNS),$(firstword $(subst :, ,$(run)))); do \
+	  $(MAKE) --no-print-directory dual-eco-bench-run-$$run || status=1; \
+	done; \
+	exit $$status
+
+# Each selftest forces a bad input on a short run and expects the failure
+# of its own check. The bad inputs are the congestion mark forced high (the
+# hold of release 2.0) or low, a stall limit cut one cycle below the
+# tightest stall, and INGRESS_HOLD expected one higher. The steps of slices
+# 0 and 7 and part (c) of stop_age pass on RTL and give the margins to cut.
+HOLD_RULE_STEPS := +test=past_bound_21 +seed=13 +past_part=steps +past_slices=81
+HOLD_RULE_SWEEP := +test=past_bound_21 +seed=13 +past_part=sweep +past_slices=01
+HOLD_RULE_AGE   := +test=stop_age +seed=17 +stop_part=c
+HOLD_RULE_QUIET := +test=silent_window +seed=14
+HOLD_RULE_STOP  := +test=stop_bound +seed=18 +stop_part=short
+HOLD_RULE_TESTS := $(HOLD_RULE_LOGS)/selftest
+
+# $(call hold_rule_fails,PLUSARGS,LOG NAME,MESSAGE)
+define hold_rule_fails
+	if $(call hold_rule_run,$(1),selftest,$(2)) > $(HOLD_RULE_TESTS)/$(2).out 2>&1; then \
+	  echo "irc_tb_hold_rule passed with $(1)"; exit 1; \
+	fi; \
+	grep -m 2 "BENCH FAIL at.*$(3)" $(HOLD_RULE_TESTS)/$(2).log || \
+	  { echo "irc_tb_hold_rule failed with $(1), but not on its check"; exit 1; }; \
+	echo "irc_tb_hold_rule fails with $(1), as it should"
+endef
+
+# $(call hold_rule_margin,LOG NAME,FIGURE)
+hold_rule_margin = $$(sed -n 's/^FIGURE $(2) //p' $(HOLD_RULE_TESTS)/$(1).log)
+
+dual-eco-bench-hold-rule-selftest: $(DUAL_ECO_DESIGN)
+	@mkdir -p $(HOLD_RULE_TESTS)
+	$(call hold_rule_run,$(HOLD_RULE_STEPS),selftest,steps)
+	$(call hold_rule_run,$(HOLD_RULE_AGE),selftest,stop_age_c)
+	$(call hold_rule_run,$(HOLD_RULE_STOP),selftest,stop_bound_short)
+	@steps=$(call hold_rule_margin,steps,past_bound_21_stall_margin_cycles); \
+	age=$(call hold_rule_margin,stop_age_c,stop_age_c_stall_margin_cycles); \
+	test -n "$$steps" || { echo "the steps raised no stall to cut"; exit 1; }; \
+	drain=$(call hold_rule_margin,stop_bound_short,stop_bound_c_20000_stall_margin_cycles); \
+	test -n "$$age" || { echo "part (c) of stop_age had no stall without hold to cut"; exit 1; }; \
+	test -n "$$drain" || { echo "the short stop_bound had no stall without hold in its drain"; exit 1; }; \
+	$(call hold_rule_fails,$(HOLD_RULE_STEPS) +mark_force=high,selftest_mark_high,where no hold is allowed); \
+	$(call hold_rule_fails,$(HOLD_RULE_SWEEP) +mark_force=high,selftest_mark_high_sweep,cycles paired); \
+	$(call hold_rule_fails,$(HOLD_RULE_QUIET) +mark_force=high,selftest_mark_high_silent,SILENT_STALL); \
+	$(call hold_rule_fails,$(HOLD_RULE_STOP) +mark_force=low,selftest_mark_low,not held through the egress stop); \
+	$(call hold_rule_fails,$(HOLD_RULE_STEPS) +limit_cut=$$((steps + 1)),selftest_limit_cut_steps,allowed$$); \
+	$(call hold_rule_fails,$(HOLD_RULE_AGE) +limit_cut=$$((age + 1)),selftest_limit_cut_age,of an age drop); \
+	$(call hold_rule_fails,$(HOLD_RULE_STOP) +limit_cut=$$((drain + 1)),selftest_limit_cut_drain,allowed in the drain); \
+	$(call hold_rule_fails,$(HOLD_RULE_STEPS) +hold_read_extra=1,selftest_hold_read_extra,INGRESS_HOLD reads)
+
+# The CI-sized check: the steps of two slices and the selftests around them
+dual-eco-bench-hold-rule-ci: dual-eco-bench-hold-rule-selftest
 
 endif

@@ -103,11 +103,11 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
    longint  hold_read_value  = 0;
    longint  hold_read_cycle  = 0;
  
-+  // The runs of release 2.1 mark, for the RBs whose credits are being
-+  // spent, the slices past the bound, those at a difference of their own
-+  // within it, those whose site B is silent and those that hold records
-+  // stranded by a map change, and they flag each egress stop. run_part names
-+  // the part of a run that a wrapper's figures belong to.
++  // The runs of release 2.1 mark the slices of the RBs whose credits are
++  // being spent. A slice may be past the bound, at a difference of its own
++  // within it, silent at site B, or hold records that a map change stranded.
++  // Each egress stop is flagged, and run_part names the part of a run that
++  // a wrapper's figures belong to.
 +  bit [7:0] past_slices      = '0;
 +  bit [7:0] partner_slices   = '0;
 +  bit [7:0] silent_slices    = '0;
@@ -223,16 +223,18 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
        end
      endfunction
  
-@@ -2654,49 +2741,112 @@
+@@ -2654,49 +2741,113 @@
        return difference > 0.0 && difference <= PAST_PAIRED_LAST;
      endfunction
  
 -    // Records that slice drops in the stream: every record beyond the age
 -    // limit, site A by age, and any number of those in the window, whose
-+    // Records that a slice drops in the stream, as plan_past counts them:
-+    // every site A record beyond the age limit or without a partner, by age,
-+    // with its late partner, and any number of those in the window, whose
-     // pairs are sure to form only up to 3,517 cycles apart at the decode.
+-    // pairs are sure to form only up to 3,517 cycles apart at the decode.
++    // plan_past counts the records that each slice must drop. A site A
++    // record beyond the age limit or without a partner leaves by age, and
++    // its late partner leaves too. Pairs in the window may lose any number,
++    // because they are sure to form only up to 3,517 cycles apart at the
++    // decode.
      function void past_drops_due(int slice, output int site_a, output int least, output int most);
 -      site_a = 0;
 -      most   = 0;
@@ -360,7 +362,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
          end
        end
      endfunction
-@@ -2746,6 +2896,12 @@
+@@ -2746,6 +2897,12 @@
        results_at   = core_cycle;
        while (past_running) begin
          settle(16);
@@ -373,7 +375,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
          if (records_in != records_seen ||
              !(in_busy || (ingress_queue.size() > 0 && ingress_queue[0].offer_cycle <= core_cycle))) begin
            records_seen = records_in;
-@@ -2765,63 +2921,212 @@
+@@ -2765,63 +2922,213 @@
        end
      endtask
  
@@ -415,8 +417,9 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
 +      return (text == "") ? "within the bound" : text;
 +    endfunction
 +
-+    // A phase may stall only where a slice pairs past the bound or has a
-+    // difference or a silent site of its own, and never in special streams.
++    // A phase is free of stalls unless a slice pairs past the bound or has
++    // a difference or a silent site of its own. Streams with a map change or
++    // an egress stop have no such phase.
 +    function bit rb_stall_free(int k);
 +      if (past_special) return 0;
 +      for (int s = 0; s < 8; s++) begin
@@ -470,8 +473,8 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
 +    endfunction
 +
 +    task change_map();
-+      longint   planned;
-+      bit [7:0] moved;
++      longint      planned;
++      bit [7:0]    moved;
 +      logic [63:0] moved_map;
 +      planned       = map_change_at;
 +      map_change_at = -1;
@@ -479,7 +482,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
 +      moved         = '0;
 +      for (int c = 0; c < 16; c++) begin
 +        if (int'(moved_map[4 * c +: 3]) != slice_of(c)) begin
-+          moved[slice_of(c)]                = 1'b1;
++          moved[slice_of(c)]                 = 1'b1;
 +          moved[int'(moved_map[4 * c +: 3])] = 1'b1;
 +        end
 +      end
@@ -614,7 +617,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
  
          // a turn ends within the bound, with all its drops counted
          if (slice >= 0 && slice != turn) begin
-@@ -2831,20 +3136,28 @@
+@@ -2831,20 +3138,28 @@
          if (slice >= 0) done[slice] = 1'b0;
          if (turn >= 0 && slice < 0) done[turn] = 1'b1;
        end
@@ -650,7 +653,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
        check_count("DROP_UNMAPPED", count_unmapped, 0);
        check_conservation();
  
-@@ -2860,34 +3173,84 @@
+@@ -2860,34 +3175,84 @@
          if (past_pairs(pushed_push[i]) && expected[pushed_keys[i]].seen == 0) lost++;
          if (!past_pairs(pushed_push[i]) && expected[pushed_keys[i]].seen > 0) paired++;
        end
@@ -745,7 +748,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
            for (int step = 0; step < PAST_STEPS; step++) begin
              past_rbs(s, PAST_DIFFERENCE[step], PAST_STEP_RBS);
              if (step == PAST_STEPS - 1) past_rbs(-1, 0.0, PAST_RETURN_RBS);
-@@ -2897,19 +3260,215 @@
+@@ -2897,19 +3262,215 @@
        end
        if (part != "steps") begin
          for (int s = 0; s < 8; s++) begin
@@ -967,7 +970,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
      endtask
  
      task finish_run();
-@@ -2953,14 +3512,20 @@
+@@ -2953,14 +3514,20 @@
      void'($urandom(seed));
      link_phase_ns = real'($urandom % 2560) / 1000.0;
      case (test_name)
@@ -996,7 +999,7 @@ diff --git a/tb/irc_tb.sv b/tb/irc_tb.sv
      endcase
      runs.load_cases();
      runs.init_state();
-@@ -2992,6 +3557,12 @@
+@@ -2992,6 +3559,12 @@
        "credit_peak":    runs.test_credit_peak();
        "silent_site":    runs.test_silent_site();
        "past_bound":     runs.test_past_bound();

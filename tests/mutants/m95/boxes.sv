@@ -82,7 +82,8 @@ module irc_joint_load (
   output logic [5:0]  ld_index,
   output logic [31:0] ld_data,
   output logic        ld_last,
-  output logic [15:0] ld_tag
+  output logic [15:0] ld_tag,
+  output logic        ld_waiting
 );
   assign pair_ready = m95_miter.box_pair_ready;
   assign ld_valid   = m95_miter.box_ld_valid;
@@ -90,6 +91,7 @@ module irc_joint_load (
   assign ld_data    = m95_miter.box_ld_data;
   assign ld_last    = m95_miter.box_ld_last;
   assign ld_tag     = m95_miter.box_ld_tag;
+  assign ld_waiting = m95_miter.box_ld_waiting;
 endmodule
 
 module irc_ldl_engine #(

@@ -40,6 +40,7 @@ module m95_miter (
   input  logic [31:0]   box_ld_data,
   input  logic          box_ld_last,
   input  logic [15:0]   box_ld_tag,
+  input  logic          box_ld_waiting,
   input  logic          box_ld_ready,
   input  logic          box_eng_done,
   input  logic [1023:0] box_eng_result,
