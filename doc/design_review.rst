@@ -10,7 +10,8 @@ requirements and the plan alone. Each finding was worked through a
 concrete case, checked against the plan and the kit, and the plan was
 corrected before the RTL was written. A second review of the corrected
 plan found five further cases, and a review of the release 2.0 plan three
-more. This document keeps the result.
+more. The release 2.1 rule was reviewed twice from its specification
+section alone (section 5). This document keeps the result.
 Each finding names the testbench run or sign-off check that covers it.
 The testbench runs are named by their plusargs (+test=NAME).
 
@@ -147,3 +148,105 @@ D4    Past the bound, both carriers of a slice back to  minor     Open. One slic
                                                                   records past the age limit by the slice's own     hold of 654 cycles. Listed as open; no RTL
                                                                   holds, and the stalls are not bounded.            change in release 2.0.
 ====  ================================================  ========  ================================================  ================================================
+
+
+5 Review of Release 2.1
+=======================
+
+Release 2.1 changes the rule of the hold (specification, section 21). The
+plan's own review added findings D5 and D6 to D4 of section 4. The
+specification section was then reviewed from the requirements and the
+section alone, and its findings are E1 to E12. The rows are listed in the
+following table.
+
+====  ================================================  =========  ================================================  ================================================
+No.   Failing case                                      Severity   Fix, or reason for none                           Covered by
+====  ================================================  =========  ================================================  ================================================
+D4    Past the bound, both carriers of a slice back to  minor      Fixed in 2.1: the slice marks itself congested    make dual-eco-bench-past-bound
+      back at site A and their partners 3,504 to                   only while its joint load waits for the engine,   (+test=past_bound_21): steps and one stream from
+      3,520 cycles later stall the decode, and the                 and cred_paired is high only while marked         3,504 to 5,000 cycles, no hold, stalls within
+      stall raises a hold that keeps the slice's own               (specification, section 21.2). A stall from skew  38 + 2c, no in-bound stall or drop, no pair
+      records past the age limit: holds of 67 and                  raises no hold, so records past about 3,548       beyond 3,548 cycles. Stays open in release 2.0.
+      stalls without hold of 654 cycles.                           cycles leave by age on time (section 21.4).
+D5    A slice's site B is silent; egress stops twice    serious    No change: stated as a bound (specification,      +test=stop_age: stops of stated length in the
+      for 200 cycles early in a site A record's life,              section 21.5). The stall is at most H + 2c - 38   life of records that leave by age (silent site,
+      so every arrival clock stops for 400 cycles and              and never above 1,518 + 2c cycles. Release 2.0    partner past the bound, map change), each stall
+      the record ages out 400 cycles late while the                has the same exposure. A fix needs an arrival     checked against the bound with H measured at the
+      record that needs its slot arrives on time: the              clock that catches up after a hold, or eviction   ports, every result checked.
+      decode stalls about 360 cycles without hold.                 of an unpaired record, both changes of the
+                                                                   aligner.
+D6    A column-3 slice past the bound stalls 44         minor      No change needed: the credit of the in-bound      +test=past_bound_21 with the other slice of the
+      cycles; the other slice of its column at exactly             slice comes back 15.8 cycles before it is needed  pushed slice's column at 3,441 cycles in case
+      4 us receives its site B record 44 cycles late,              (specification, section 21.4); the review's       (c), checking that it never stalls.
+      and its credit was said to return 15 cycles                  count put the lateness on the wrong side of the
+      after the slot's next user needs it.                         margin.
+E1    After a link reset, control reset or silent       serious    No change in 2.1, as D5. The section now names    +test=stop_age (D5). A link or control reset
+      site, an egress stop of 900 cycles gives a stall             the link and control resets among the causes,     followed by a stop is not run; it strands
+      without hold of about 800 cycles, and pairs of               gives the cap of 1,518 + 2c and states that       records as a map change does.
+      other slices within the bound from about 2,700               pairs within the bound can be lost in this case,
+      cycles apart are dropped.                                    in 2.0 as in 2.1 (section 21.5).
+E2    The section did not say whether a hold starts     serious    The decode registers its hold from stall and      +test=stop_age part (b): a slice past the bound
+      when cred_paired rises during a stall. A stall               cred_paired in every cycle, so a hold starts      stalls while the egress stops; the wrapper checks
+      from skew that meets an egress stop could run                within a stall c + 1 cycles after the mark. The   INGRESS_HOLD against the ports.
+      unheld for the whole stop.                                   section states it (21.2, 21.3). No RTL change.
+E3    The largest difference that pairs was read as     minor      Text corrected: a record is found expired at an   +test=past_bound_21 at 3,536 and 3,600 cycles:
+      3,562 + 2c, which would give stalls of 52 + 2c.              age of 3,521 to 3,552 cycles, so pairs form up    longest stall per column against 38 + 2c.
+                                                                   to about 3,548 cycles; 3,531 + 2c to 3,562 + 2c
+                                                                   is when an age drop's credit is back at the
+                                                                   decode (section 21.4).
+E4    The section named runs in a subsection that was   minor      Section 21.9 gives every run, its stimulus, its   Section 21.9.
+      not written.                                                 limits and its figures.
+E5    At the end of a drain the mark cleared while the  minor      Rule changed: the mark clears only once the       +test=stop_bound: stops of 20,000 and 60,000
+      joint load still sent the last delayed load; a               joint load is idle and no pair is unread, so      cycles with every slice within the bound, no
+      pair forming then waited up to 61 cycles, and an             every later pair starts on its normal schedule    drop, no stall without hold beyond the first
+      in-bound slice at the bound kept 1.8 cycles.                 (section 21.2). The revised section was reviewed  cycle of each held stall.
+                                                                   again.
+E6    A slice within the bound whose load is delayed    minor      The section states it: such a slice is marked     +test=past_bound_21 and +test=two_carriers
+      47 cycles by another slice's stall, while the                for at most 10 cycles of excess plus the rest of  count the cycles in which a slice is marked;
+      next load of that context is not, is marked for              the load, and only a stall on it with an unread   every hold is checked against INGRESS_HOLD.
+      about 10 cycles.                                             pair is then held (section 21.2).
+E7    The engine's period of 91 cycles, the start       minor      Section 21.2 cites the schedule of section 20.2   +test=workload (all 16 carriers at the full
+      wait and the full-rate case were not backed by               and derives the start wait of at most 19 cycles   rate); +test=two_carriers at the mission rate.
+      stated figures.                                              and the margin of 37 cycles.
+E8    Resets and the full-rate case were missing from   minor      Rows added to section 21.8; section 21.7 states   +test=resets (each reset alone and together in
+      the comparison.                                              the resets and keeps the lengths of section 13.   mid-traffic, unchanged from 2.0); +test=remap_mid.
+E9    The spare of the ingress was counted with 41 +    minor      One count: a stall costs the ingress its own      +test=two_past: two, three and four slices past
+      2c in one place and 38 + 2c in another.                      length, 38 + 2c (section 21.6).                   the bound.
+E10   Section 21.3 named only the joint load as a       editorial  Both causes are named.                            \-
+      cause of a late pair.
+E11   A source that sends one site's waiting records    minor      The bound is counted at the ingress, so such a    Integration notes, release 2.1.
+      first after a stop widens pairs.                             source's widening counts against it; stated in
+                                                                   section 21.3 and for integrators.
+E12   Wording.                                          editorial  Corrected.                                        \-
+F1    A carrier-map write strands a record of slice X;  serious    No change in 2.1, as D5. Section 21.3 now limits  +test=stop_age part (c), records stranded by a
+      an egress stop 50 cycles later holds 400 cycles              the no-drop statement to a stop with no record    map change before stops of stated length.
+      of its life; X stalls about 330 cycles without               leaving by age, and section 21.5 gives the case
+      hold on the record that needs the slot, and a                and its loss range. A flush of stranded records
+      pair of slice Z within the bound (3,300 cycles               on a map write would change the aligner.
+      apart) ages past the limit.
+F2    The bound of 941 + 2c cycles counted the ingress  serious    Section 21.5 derives the stall from the arrival   +test=stop_age: stops of 200, 1,000 and 3,000
+      payback wrongly (the link clears 134 cycles of               clock: at most H + 2c - 38 cycles, and at most    cycles, each stall checked against both bounds.
+      lag per RB time, the engines about 53), and                  1,518 + 2c for any stop, since the decode needs
+      after long stops the stall does not fall again.              four unheld cycles for each of the 512 records
+                                                                   between the two records. The loss range is
+                                                                   restated.
+F3    With other slices past the bound, a past-bound    serious    Stated in sections 21.2 and 21.6 for several      +test=two_past: hold and stall figures with two,
+      slice's load can be delayed beyond its margin;               slices past the bound: the stall is held from c   three and four slices past the bound.
+      the slice is marked, and its own stall is held               + 1 cycles after the mark and lasts at most 38 +
+      and lengthened.                                              2c + (d - 37) cycles. With one slice past the
+                                                                   bound it does not occur, since no other stall
+                                                                   delays its loads.
+F4    Two slices past the bound delay an in-bound       serious    Stated in section 21.6 and the comparison table:  +test=two_past (figures); +test=past_bound_21
+      slice's partner by up to 91 cycles, so the in-               in-bound slices can stall without hold and pairs  (no in-bound stall with one slice past the
+      bound slice stalls without hold, which release               within about 45 cycles of the bound can be lost   bound).
+      2.0 held, and pairs near the bound can be lost.              with several slices past the bound. The check
+                                                                   that no in-bound slice stalls applies to one
+                                                                   slice past the bound.
+F5    The margins rest on the engine period of 91       minor      Section 21.2 names the period and that an engine  +test=resets unchanged from 2.0.
+      cycles, the order in which sources resume both               at the limit of 104 cycles would need a new
+      sites after a stop is not stated, and the                    derivation; the interface specification states
+      decode's behaviour while the slices leave reset              the source order; section 21.7 keeps the reset
+      is not stated.                                               timing of section 13.
+F6    Wording: the top's change and the cycles in       editorial  Corrected.                                        \-
+      which the arrival clocks run.
+====  ================================================  =========  ================================================  ================================================

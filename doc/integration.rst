@@ -774,3 +774,63 @@ chains of the top keep the order of section 8 with these lengths:
 11,598 flops on each core_clk chain but chain 7 (11,596), 187 on the
 ctl_clk chain and 2,340 on the link_clk chain. The clock plan of section
 3 stands.
+
+
+13 Release 2.1
+==============
+
+13.1 Change
+-----------
+
+Release 2.1 changes one rule of release 2.0, the cause for which the
+header decode holds the slices' arrival clocks (Farmington-IRC
+Specification, section 21). A slice now marks itself congested while its
+LDL engine cannot take its pairs, and raises cred_paired only while it is
+marked, so a credit stall that comes from skew past the 4 us bound no
+longer raises bcast_hold. It is a functional ECO on the routed release 2.0
+databases: the ports, pins, pin layers, outlines, blockages, supply grid,
+bumps, clocks, modes and test protocol of release 2.0 stand, and so do
+sections 12.2 to 12.5. The changes that the chip sees are given in the
+following table.
+
+=========================  ===========================  ===========================
+Item                       Release 2.0                  Release 2.1
+=========================  ===========================  ===========================
+VERSION                    0x00020000                   0x00020001
+slice cred_paired          the slice holds an unread    the same, and the slice is
+                           pair                         marked congested
+bcast_hold, INGRESS_HOLD   also during a stall from     only during a stall on a
+                           skew past the bound          congested slice
+=========================  ===========================  ===========================
+
+13.2 Behaviour past the bound and after back-pressure
+-----------------------------------------------------
+
+Within the 4 us bound and with egr_ready high the two releases behave the
+same, and no hold is raised. The cases that differ are given in the
+Farmington-IRC Interface Specification, section 7.6, and in short:
+
+- One slice past the bound stalls the ingress once per RB time for at
+  most 38 + 2c cycles (44 cycles, 51 ns, in column 3), without hold and
+  without a count in INGRESS_HOLD. Its records past about 3,548 cycles
+  leave by age on time, and no other slice stalls or loses a record.
+- Egress back-pressure of any length holds the ingress through the stop
+  and the drain with no record lost, while every slice is within the
+  bound and no record is waiting to leave by age. In the drain an
+  in-bound slice can stall without hold for at most 1 + 2c cycles.
+- Egress back-pressure within about 3,600 cycles after records lost their
+  partner (a silent site, a carrier-map change, a reset of the link or
+  the control domain) delays their age drops by the held time. The
+  ingress then stalls on that slice without hold in every RB time until
+  its lag is paid back, up to 1,518 + 2c cycles a stall, and the sources
+  must hold the lag, which was about 2,800 cycles after a stop of 3,000
+  cycles. Pairs of other slices close to the bound can be lost in this
+  case. Release 2.0 has the same exposure.
+- Several slices past the bound at once add their stalls; above 84 cycles
+  per RB time s_axis_tready stays low longer, and pairs of in-bound
+  slices within about 45 cycles of the bound can be lost.
+
+The bound is counted at the ingress. A source that resumes after
+s_axis_tready was low should send the two sites' waiting records in their
+order of arrival, since sending one site's records ahead of the other's
+widens those pairs against the bound.

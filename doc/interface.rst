@@ -84,7 +84,8 @@ bcast_data           in   128    beat k carries word 2k in [63:0] and word 2k+1 
 bcast_header         in   33     record header in the tuser layout, valid with bcast_first
 bcast_hold           in   1      stops the aligner's arrival clock while asserted
 cred_free            out  2      bit s high returns one credit of site s in that cycle
-cred_paired          out  1      the slice holds a paired record that its engine has not taken
+cred_paired          out  1      the slice holds a paired record that its engine has not taken (from
+                                 release 2.1 only while marked congested, section 7.6)
 res_pending          out  1      the formatter holds a complete result that has not been popped
 res_pop              in   1      one-cycle request for the pending result
 res_valid            out  1      result beat valid
@@ -233,7 +234,8 @@ Offset          Name             Access  Reset       From   Content
 ==============  ===============  ======  ==========  =====  =========================================================
 0x000           ID               RO      0x49524331  1.0    "IRC1"
 0x004           VERSION          RO      0x00010001  1.0    major version in [31:16], minor in [15:0] (0x00010000
-                                                            in release 1.0, 0x00020000 in release 2.0)
+                                                            in release 1.0, 0x00020000 in release 2.0, 0x00020001
+                                                            in release 2.1)
 0x010           DIAG_LOAD        RW      0x00000000  1.0    [15:0] diagonal loading d, unsigned Q1.15
 0x014           SKETCH_SCALE     RW      0x00001000  1.0    [15:0] sketch scaling s, unsigned Q4.12 (1.0 at reset)
 0x020           CARRIER_MAP0     RW      0xFEDCBA98  1.0    carriers 0 to 7, nibble c at bits [4c+3:4c]
@@ -337,7 +339,8 @@ high for several cycles. cred_paired is high while the slice holds a pair
 that has not been read in full into its joint load unit. When the last
 pair held is freed, cred_paired falls in the first cycle in which cred_free
 can return that pair's credits, never earlier (Farmington-IRC
-Specification, section 9.4).
+Specification, section 9.4). From release 2.1 cred_paired is high only
+while the slice is also marked congested (section 7.6).
 
 7.5 Past the skew bound
 -----------------------
@@ -431,6 +434,61 @@ within the bound the credits return before they are needed, the sources'
 backlog drains at the spare rate of the ingress, and records left without
 a partner leave by age or order within the age limit.
 
+7.6 Release 2.1
+---------------
+
+Release 2.1 raises the hold for one cause only: a slice whose LDL engine
+cannot take its pairs, because egress back-pressure has stopped its
+results or the offered rate exceeds the engine's. The slice marks itself
+congested from the first cycle in which its joint load unit waits for the
+engine beyond its one normal cycle, and stays marked until the joint load
+unit is idle and no pair is unread. Its cred_paired output now means that
+the slice is marked and holds a pair that has not been read in full.
+While the slice is marked, cred_paired rises and falls exactly as in
+release 2.0. The header decode is unchanged and raises bcast_hold while
+it waits for a credit of a slice whose cred_paired is high, and
+INGRESS_HOLD counts those cycles as before. With egr_ready high and
+records at the mission spacing no slice is marked, so no hold is raised,
+whatever the pair differences.
+
+The behaviour past the 4 us bound and after back-pressure is given in the
+following table for a slice in column c, with H the cycles of hold within
+the life of a record that leaves by age (Farmington-IRC Specification,
+sections 21.3 to 21.8).
+
+=========================================  ===============================================================
+Case                                       Release 2.1
+=========================================  ===============================================================
+egress stopped for any time, every slice   the ingress is held through the stop and the drain, and no
+within the bound, no record that leaves    record is dropped
+by age
+one slice past the bound, steady or        one stall per RB time of at most 38 + 2c cycles, without hold;
+moving difference                          records past about 3,548 cycles leave by age; other slices do
+                                           not stall and drop nothing
+several slices past the bound              at most 38 + 2c stall cycles each per RB time, longer and held
+                                           when the others' stalls delay a slice's loads; above 84 cycles
+                                           per RB time s_axis_tready stays low longer and the sources fall
+                                           behind, by at most about 44 + 2c cycles within one record's
+                                           life; in-bound slices can stall without hold, and pairs within
+                                           about 45 cycles of the bound can be lost
+records that leave by age (silent site,    no stall, or at most 3 + 2c + 2c_p cycles without hold while a
+partner past the bound, map change,        slice in column c_p is past the bound
+control reset, link reset), H = 0
+the same, H > 0                            stalls S without hold of at most H + 2c - 38 cycles and never
+                                           more than 1,518 + 2c; pairs of other slices within S - 76
+                                           cycles of the bound can then be lost, once H exceeds 114 - 2c
+=========================================  ===============================================================
+
+With one slice outside the bound at a time, the last row is the one case
+in which records within the bound can be lost: egress back-pressure
+within about 3,600 cycles after records were stranded by a silent site, a
+map change or a reset of the link or the control domain. Release 2.0 has
+the same exposure. A core reset clears
+the marks with the slices. The bound is counted at the ingress, so a
+source that sends one site's waiting records ahead of the other's after
+s_axis_tready was low widens those pairs, and that counts against it.
+Sources that interleave the two sites' waiting records in their order of
+arrival keep the pairs as they were.
 
 8 Concurrent Requests
 =====================

@@ -1468,3 +1468,433 @@ sector around its scan ports, outwards and back, while release 1.x keeps
 its bands and its layouts. Flat timing then passes in both modes at SS and
 FF, with +40.6 ps on the worst path out of a slice.
 
+
+
+21 Release 2.1
+==============
+
+21.1 Change
+-----------
+
+Release 2.1 changes the rule by which the header decode holds the arrival
+clocks, so that the hold of section 9.3 is raised for its one cause, a
+slice whose engine cannot take its pairs, and no longer for a credit stall
+that comes from skew past the bound. Its interfaces, port names, pins,
+outlines, clocks, modes and targets are those of release 2.0, and it is
+built as a functional ECO on the routed release 2.0 databases of both
+levels. The changes against release 2.0 are listed in the following table.
+They are a patch that is applied to a copy of the release 2.0 sources.
+
+=================  ===================================================================
+Unit               Change
+=================  ===================================================================
+irc_joint_load     new output ld_waiting, high in every cycle of state WAIT in which
+                   ld_ready is low
+irc_slice          the congestion mark (one register) and the next state of the
+                   cred_paired output register
+register file      VERSION reads 0x00020001
+testbench          VERSION, and the runs of section 21.9
+=================  ===================================================================
+
+The header decode, the broadcast and credit stages and the aligner are
+unchanged. The levels are signed off as irc_slice-dual-eco and
+irc_top-dual-eco.
+
+21.2 Congestion mark
+--------------------
+
+A slice holds an unread pair while a pair is listed in its aligner or its
+pair stream is reading one (the cred_paired condition of release 2.0).
+The joint load takes a pair when idle, stores its eight words in eight
+cycles and then waits in state WAIT until the engine raises ld_ready. In
+normal operation that wait is a single cycle. The slice is marked
+congested from the first cycle in which the wait goes beyond it, and stays
+marked until the joint load is idle and no pair is unread:
+
+.. math::
+
+   m_{t+1} = w_t \lor (m_t \land (u_t \lor b_t)), \qquad
+   \mathrm{cred\_paired}_{t+1} = (w_t \lor (m_t \land (u_t \lor b_t))) \land u_t
+
+where m is the mark, w is ld_waiting, u the unread-pair condition and b
+the joint load's busy state (pair_ready low). In the first cycle of WAIT
+with ld_ready low, w is high, so the mark and cred_paired rise at the end
+of it, in the first cycle of the excess wait. While the slice is marked,
+cred_paired equals release 2.0's output in every cycle, so its fall keeps
+the timing of section 9.4: it falls in the first cycle in which cred_free
+can return the last pair's credits, never earlier. An unmarked slice
+drives cred_paired low. The header decode registers its hold from its
+stall and the stalled slice's cred_paired in every cycle, so a hold also
+starts within a stall, c + 1 cycles after the slice's cred_paired rises.
+The mark adds one register and a few gates to the slice, and the top
+changes only its VERSION constant.
+
+ld_ready is low in WAIT only while the engine's context at the load
+pointer is not free. The engine's load flag cannot be set then, since the
+last entry of the previous load reaches the engine in the first idle
+cycle of the joint load, at least nine cycles before its next WAIT. A
+context is freed when the formatter takes its result, so the margin at
+the mission rate follows from the engine's schedule of section 20.2: a
+period of 91 cycles, and done 105 cycles after the start. The joint load
+is busy for 72 cycles from a pair's take (section 20.4), so two loads are
+at least 72 cycles apart, and the context is full 71 cycles after the
+take. The engine starts a
+full context at once when it is idle, else at the end of the running
+RB's first period or when that RB is done, whichever comes first, which
+for loads 72 cycles apart is a wait of at most 19 cycles. The context is
+therefore free again at most 71 + 19 + 105 + 2 = 197 cycles after the
+take. The two contexts alternate, so its next load is the same carrier's
+one RB time later, which reaches WAIT 225.05 + 9 = 234 cycles after the
+take, 37 cycles after the context is free. In case (c) of section 20.4,
+where the two pairs of an RB time are taken 72 cycles apart, context 1
+waits exactly those 19 cycles and has the 37 cycles of margin. The
+formatter must have sent the other context's result before the hand-over.
+The collector grants it after at most seven results of the other slices,
+about 66 cycles with the round trip, within the 91 cycles between the two
+results plus those 37. With egr_ready high and records at the mission
+spacing the slice is therefore never marked, however far apart its sites
+are. These margins hold for the engine of release 2.0 and 2.1, which
+starts an RB every 91 cycles. An engine at the limit of 104 cycles of
+section 20.2 would leave 11 cycles, and the figures of this section would
+have to be derived again for it.
+
+The slice is marked when its engine falls behind: under egress
+back-pressure, which stops the formatter, and while the offered rate
+exceeds one RB per 91 cycles, as in the workload run, which offers all 16
+carriers at the ingress's full rate. A load that is delayed by more than
+37 cycles (context 1 in case (c)) or 56 cycles (context 0) against the
+same context's next load also marks the slice, from the first cycle of
+the excess, and the mark then lasts until the joint load is idle with no
+pair waiting. This happens when a silent site resumes, when the ingress
+drains a backlog, and when other slices' stalls delay one load but not
+the next. One other slice past the bound delays a load by at most 41 +
+2c_p cycles (c_p its column), an excess of at most 10 cycles. Several
+slices past the bound can delay it by more (section 21.6). In run two_carriers, where a
+silent site resumes, each slice was marked for 65 or 66 cycles in all and
+never held an unread pair while marked, so cred_paired stayed low. In the
+past-bound runs no slice was marked (section 21.9).
+
+21.3 Egress back-pressure
+-------------------------
+
+A pair can start later than its schedule of section 20.4 for two reasons:
+a record that reaches the slice late, which is the subject of sections
+21.4 to 21.6, and the joint load. The pair reader takes a pair whenever
+the joint load is idle, and the joint load delays a pair only by its wait
+in WAIT, since storing and sending take fixed times. Such a wait marks the
+slice from its first excess cycle, and the mark holds until the joint load
+is idle with no unread pair, after which every pair starts on its normal
+schedule. Every pair that the engine's backlog delays is therefore unread
+while the slice is marked, and a credit stall that it causes finds
+cred_paired high. The decode holds from the stall's second cycle to its
+last, or from c + 1 cycles after cred_paired rises if the mark rises
+within the stall, as in release 2.0.
+
+While the egress is stopped the arrival clocks of every slice stop with
+the decode. The lag that the ingress builds up is made of held cycles, and
+during the drain it only falls, so a pair whose records straddle the stop
+is no further apart in arrival-clock cycles than at the ingress. The
+bound is counted at the ingress (section 20.3). A source that sends one
+site's waiting records before the other's when the ingress takes them
+again widens those pairs, and the widening counts against the bound.
+
+The drain can also delay a pair's later record against the record that
+needs its slot. While the ingress works off its lag it decodes a record
+every 4 to 4.4 cycles against 7.03 at the mission rate, so the lateness
+of the records falls by up to 3.03 cycles a record. Between the later
+record of a pair D cycles apart and the record that needs the earlier
+record's slot lie (3,600.8 - D) / 7.03 records, so the credit of case (c)
+can come back up to 0.431 (3,600.8 - D) cycles later against that record
+than at the mission rate, against its margin of 3,600.8 - D - 91 - 2c.
+The decode can therefore stall on an in-bound slice that is no longer
+marked, without hold, for at most
+
+.. math::
+
+   0.569\,(D - 3{,}600.8) + 91 + 2c \le 1 + 2c \ \text{cycles}
+
+at the end of a drain, and the pair's own records are closer in
+arrival-clock cycles by the same fall of the lag, so no age is at risk.
+Release 2.0 held such a stall when the slice held an unread pair.
+
+Under egress back-pressure of any length and its drain, with every slice
+within the bound and no record that leaves by age, no record is therefore
+dropped. The ingress is held through every stall of the stop but its
+first cycle, and in the drain through every stall but those of at most 1
++ 2c cycles. The run stop_bound checks this with stops of 20,000 and
+60,000 cycles (section 21.9). A record that leaves by age during the stop
+or shortly after it changes this, as section 21.5 gives.
+
+21.4 One slice past the bound
+-----------------------------
+
+A slice past the bound in case (c) stalls the decode once per RB time, on
+the second carrier's site A record, as in section 20.5. That record needs
+the credit that its carrier took one RB time earlier, which comes back
+when the earlier pair is read, D + 91 + 2c cycles after the earlier site A
+record, or, if that pair does not form, when the earlier record is dropped
+by age. The earlier record is found expired at an age of 3,521 to 3,552
+cycles, so its pair forms for a difference D of up to about 3,548 cycles
+between the two decode cycles (section 20.5), and its age drop returns the
+credit 3,531 + 2c to 3,562 + 2c cycles after its decode cycle. The stall
+therefore lasts at most 3,548 + 91 + 2c - 3,600.8 = 38 + 2c cycles, 44 in
+column 3, and none once the pair no longer forms. The slice's joint load
+is busy with the first carrier's pair and does not wait for the engine, so
+the slice is not marked and the stall raises no hold. The arrival clocks
+run through it, so no hold of the slice's own keeps a record beyond the
+age limit. This holds whether the difference is steady or moves through
+the window and beyond while the slice's records are out, and pairs
+planned beyond about 3,548 cycles never form.
+
+The stall delays a record behind it by at most 38 + 2c_p cycles plus the
+three cycles of a record in progress. For a slice within the bound in
+case (c) at D = 3,441 the leading credit is out D + 91 + 2c cycles, 68.8 -
+2c cycles short of the 3,600.8 at which it is needed. A partner delayed by
+41 + 2c_p cycles leaves 27.8 - 2c - 2c_p cycles, so even for both slices
+in column 3 (the case of review finding D6) the credit is back 15.8 cycles
+before it is needed and the in-bound slice does not stall. Its pair forms
+at a difference of at most 3,488 cycles, 29 cycles inside the 3,517 up to
+which a pair always forms. The allowance of 9 + 2c stall cycles on
+in-bound slices of the column that the plan made for this case is not
+needed, and the testbench checks that no in-bound slice stalls.
+
+A stall costs the ingress at most its own length, since the FIFO and the
+link's wait carry the records that arrive during it. At the mission rate
+a record takes two link_clk beats, 4.40 core_clk cycles, so the 32 records
+of an RB time take 141 of its 225.05 cycles and leave 84 to spare. One
+slice's stall of at most 44 cycles per RB time stays below that, so the
+lag does not build from one RB time to the next.
+
+21.5 Records that leave by age
+------------------------------
+
+A record whose partner never comes returns its credit by its age drop,
+3,531 + 2c to 3,562 + 2c cycles after its decode cycle counted without
+hold. This is the case for a silent site, for a partner past about 3,548
+cycles, for a record stranded by a carrier-map change or by the default
+map that a control reset restores, and for a record whose partner was in
+the ingress FIFO when a link reset emptied it. The record that needs the
+slot is sent 3,600.8 cycles after it at the mission rate. With no hold in
+the record's life the credit is back at least 38.8 - 2c cycles early, so
+the slice does not stall. Another slice past the bound can have delayed
+the record itself by up to 41 + 2c_p cycles, which its age counts in full,
+while the record that needs the slot comes on time, so the slice may stall
+without hold for at most 3 + 2c + 2c_p cycles, 15 cycles at most. In
+release 2.0 these stalls reached 126 cycles, because the other slice's
+holds stopped the age check.
+
+Holds of egress back-pressure still stop every arrival clock (review
+finding D5). Let R be such a record and N the record that needs its slot,
+32 records of the same slice and site and 3,600.8 cycles later at the
+source. R's credit is back once the arrival clock has run E = 3,531 + 2c
+to 3,562 + 2c cycles from R's decode, and the decode stalls on R's slice,
+which holds no pair, so without hold, until then. The arrival clock runs
+in every cycle but the held ones, and the decode needs four of those for
+each of the 511 records between R and N, so the stall lasts at most
+
+.. math::
+
+   S \le 3{,}562 + 2c - 4 \times 511 = 1{,}518 + 2c \ \text{cycles}
+
+for any stop. If the ingress has paid back the lag of the hold before N,
+N is decoded no earlier than 3,600.8 cycles after R, so S is at most H +
+2c - 38, where H counts the hold cycles between the two decodes, and no
+stall follows for H up to 38 - 2c.
+
+A slice whose records leave only by age cannot return its credits faster
+than 32 in 3,531 + 2c to 3,562 + 2c unheld cycles, against the 3,600.8 in
+which the sources send 32 of its records at the mission rate. After a
+hold the ingress can therefore pay back the lag only by 39 - 2c to 70 - 2c
+cycles per 16 RB times, and until it has, the decode stalls on that slice
+in every RB time, without hold, for about the time that the ingress would
+have used to catch up. The run stop_age measured stalls of 97 to 108
+cycles per RB time after a stop of 3,000 cycles, and the lag of the
+ingress stayed near 2,800 cycles to the end of each part (section 21.9).
+In that regime the two records of a pair pass the same stalls, so the
+pairs keep their differences. The sources must hold the lag. Release 2.0
+behaves the same.
+
+During the stall the records behind it wait while the leading records of
+other slices' pairs age. A pair of another slice whose records were
+decoded D arrival-clock cycles apart before the stall is lost if D plus
+the stall exceeds 3,517 cycles. This needs S above 76 cycles for a pair at
+the bound, that is H above 114 - 2c, and then pairs closer to the bound
+than S - 76 cycles can be dropped. When the stop is short and early in
+R's life, so that the ingress has caught up before N, D is the pair's
+difference at the ingress, and pairs down to about 3,517 - S apart are at
+risk, about 2,800 cycles for a hold of 700 cycles. A pair whose later
+record meets the first stall of such a regime while its earlier record
+did not is the one at risk. Release
+2.1 states this behaviour, as release 2.0 had it, and does not change it.
+Egress back-pressure within the life of a record that leaves by age
+(after a silent site, a partner past the bound, a map change, a control
+reset or a link reset in mid-traffic) is therefore the one case of a
+single slice outside the bound in which records within the bound can be
+lost. Removing it needs an arrival clock that follows the ingress and
+catches up after a hold, or a flush or eviction of unpaired records,
+both of which change the aligner and are not part of release 2.1. The run
+stop_age measures the stalls for stops of stated length (section 21.9).
+
+21.6 Several slices past the bound
+----------------------------------
+
+Each slice past the bound in case (c) stalls the decode once per RB time
+for at most 38 + 2c cycles while its loads keep their schedule. The lag
+of the ingress does not build while the stalls of one RB time add up to
+84 cycles or less, which holds for any two slices except in columns 2 and
+3 or both in column 3 (c1 + c2 of 5 or more). Two such slices, or three
+or more, can exceed the spare. The ingress then falls behind,
+s_axis_tready stays low for longer and the sources wait. A lag that grows
+during a record's life moves its partner later in arrival-clock cycles,
+and this limits the lag: once a past-bound slice's pairs are more than
+about 3,548 cycles apart its site A records leave by age and it stops
+stalling. A slice stalls from a difference of 3,510 - 2c cycles (section
+20.5), so the lag grows by at most about 44 + 2c cycles within one
+record's life.
+
+With more than one slice past the bound the stalls of the others also
+delay a slice's own records. A record behind two stalls at their limits
+is late by up to 79 + 2(c1 + c2) cycles. For a slice within the bound in
+case (c) at D = 3,441 this forms the pair up to about 3,535 cycles apart,
+where it may fail to form, and otherwise returns its credit up to 28
+cycles late, so that the in-bound slice stalls without hold (release 2.0
+held such a stall, since the slice held an unread pair). Records behind
+all three stalls wait up to about 120 cycles, so pairs within about 45
+cycles of the bound can be lost, and the lag growth adds to that. A
+past-bound slice whose load is delayed by the others' stalls by more than
+its margin of 37 or 56 cycles is marked (section 21.2), so its own stall
+is then held from c + 1 cycles after the mark and lengthened by the
+excess, to at most 38 + 2c + (d - 37) cycles for a delay d. Its records
+then age less during the hold, as in release 2.0. The run two_past
+measures the stalls, holds and losses with two, three and four slices
+past the bound (section 21.9). The specified operation keeps every slice
+within the bound, and the figures of sections 21.4 and 21.5 hold for one
+slice outside it at a time.
+
+21.7 Resets and map changes
+---------------------------
+
+The mark is a slice register on rst and clears with the slice, two
+core_clk cycles after the top's core reset, together with the slice's
+buffers and pairs, while the header decode returns to 32 credits per
+slice and site (section 13.2). A link reset empties the ingress FIFO, a
+control reset restores the default carrier map, and a map write takes
+effect at the next record boundary in the header decode. None of them
+touches the slices, so the mark and the engines are unaffected, and the
+records that lose their partner leave by age under the rules of section
+21.5. The decode does not send during its own reset, and the timing of
+sections 13.1 to 13.3, the minimum lengths included, is unchanged.
+
+21.8 Comparison with release 2.0
+--------------------------------
+
+The behaviour of both releases is compared in the following table, for
+a slice in column c, with H the hold cycles in the life of a record that
+leaves by age.
+
+=========================================  ================================  ==========================================
+Case                                       Release 2.0                       Release 2.1
+=========================================  ================================  ==========================================
+egress stopped for any time, every slice   held, no drop                     held through the stop and the drain, no
+within the bound, no record leaving by                                       drop
+age
+all 16 carriers at the full ingress rate   held while the engines are        the same: every slice is marked while its
+                                           behind                            engine is behind
+one slice past the bound, steady or        holds up to 67 and stalls         one stall per RB time of at most 38 + 2c
+moving difference, others within, H = 0    without hold up to 654 cycles     cycles without hold, no in-bound stall
+several slices past the bound at once      held whenever the stalled slice   at most 38 + 2c each per RB time, held and
+                                           held an unread pair; stalls and   longer when the others' stalls mark the
+                                           losses not stated                 slice; the lag grows by at most about
+                                                                             44 + 2c cycles; in-bound slices can stall
+                                                                             without hold, and pairs within about 45
+                                                                             cycles of the bound can be lost
+a slice whose records leave by age         stalls up to 126 cycles           none, or at most 3 + 2c + 2c_p cycles
+(silent site, partner past the bound, map                                    with another slice past the bound
+change, control or link reset), H = 0
+the same, H > 0                            stalls without hold of at most    the same: at most 1,518 + 2c cycles a
+                                           H + 2c - 38 cycles                stall, and H + 2c - 38 once the lag is
+                                                                             paid; stalls each RB time until it is;
+                                                                             in-bound pairs at risk above H = 114 - 2c
+core reset                                 clears the slices                 clears the slices and their marks
+=========================================  ================================  ==========================================
+
+21.9 Testbench figures
+----------------------
+
+Release 2.1 runs every run of release 2.0 unchanged: the twelve sign-off
+runs and the credit wrapper pass on the 2.1 sources (make dual-eco-bench,
+make dual-eco-bench-credits). Its own runs stand in the 2.1 testbench and
+run in a wrapper of their own around the credit checks
+(tests/dual-eco/irc_tb_hold_rule.sv, make dual-eco-bench-hold-rule),
+which reads bcast_hold at every slice, every stall at the decode with its
+slice, site and carrier, and INGRESS_HOLD over the register port, and
+checks INGRESS_HOLD against the hold at the ports at every read. Every
+run checks every result, that no record within the bound is dropped, and
+that records and results keep flowing. The runs are listed in the
+following table.
+
+=============  ====  ==================================================================
+Run            Seed  Stimulus
+=============  ====  ==================================================================
+past_bound_21  13    the steps and the stream of run past_bound (section 20.7), with the
+                     other slice of the pushed slice's column at 3,441 cycles in case (c)
+silent_window  14    slice 3 with site B silent while slices 2 and 5 step through 3,504
+                     to 3,548 cycles in case (c)
+two_past       15    two slices past the bound at 3,520 and 3,536 cycles, in two columns
+                     (slices 3 and 6) and in one (3 and 7), then three (2, 3, 7) and four
+                     (2, 3, 6, 7)
+remap_mid      16    carriers 8 to 15 move on by one slice while records flow, so that
+                     every slice holds stranded records
+stop_age       17    egress stops of 200, 200, 1,000 and 3,000 cycles during the life of
+                     records that leave by age: (a) slice 3 with site B silent, (b) slice
+                     3's partner at 3,600 cycles, (c) records stranded by a map write
+stop_bound     18    every slice at the bound, in case (c) and in case (a), with the
+                     egress stopped for 20,000 and for 60,000 cycles and then drained
+=============  ====  ==================================================================
+
+The limits of the wrapper are those of sections 21.3 to 21.6. The
+figures of make dual-eco-bench-hold-rule are given in the following
+table, c being the column of the stalled slice.
+
+==============  ======================================  ========================================  ======
+Run             Figure                                  Measured                                  Limit
+==============  ======================================  ========================================  ======
+past_bound_21   hold cycles, INGRESS_HOLD               0, 0                                      0
+past_bound_21   longest stall of the pushed slice       25 cycles (19 below its column's limit)   38 + 2c
+past_bound_21   stalls of the column partner at 3,441   none                                      none
+past_bound_21   pairs planned beyond 3,548 that formed  0                                         0
+past_bound_21   records within the bound dropped        0, 28,013 results correct                 0
+silent_window   stalls of the silent slice              none, no hold                             3 + 2c + 6
+silent_window   longest stall of a pushed slice         41 cycles (two slices past the bound)     \-
+two_past        holds; in-bound drops                   0; 0 in all four parts                    0
+two_past        longest stall, two / three / four       25 / 45 / 42 cycles                       \-
+                slices past the bound
+two_past        window pairs lost, two to four slices   57, 59, 72, 129                           \-
+remap_mid       stalls, holds, in-bound drops           0, 0, 0; the 244 stranded records drop    0
+stop_age        longest stall without hold, parts       104, 68, 108 cycles, after holds of       1,518
+                (a), (b), (c)                           2,809 to 2,812 cycles                     + 2c
+stop_age        ingress lag to the end of each part     2,814 to 2,831 cycles                     \-
+stop_age        records within the bound dropped        0                                         0
+stop_bound      drops; stalls without hold in the stop  0; 0                                      0
+stop_bound      stalls without hold in the drain        4 and 2 cycles (slices 6 and 7), case     1 + 2c
+                                                        (c) only
+stop_bound      longest hold, 20,000 / 60,000 cycles    19,676 / 59,676 cycles                    \-
+==============  ======================================  ========================================  ======
+
+Each check was seen to fail on a bad input (make
+dual-eco-bench-hold-rule-selftest, also run in continuous integration):
+the mark forced high, which is the hold of release 2.0, fails the steps
+on their hold, the stream on a pair formed beyond 3,548 cycles and
+silent_window on stalls of 58 cycles on the silent slice; the mark forced
+low fails stop_bound on a stall without hold in the stop; each stall
+limit cut one cycle below its tightest stall, and INGRESS_HOLD expected
+one higher, fail on their own checks. Four checks were not seen to fail:
+the stall limits of the column partner and of stranded records in
+remap_mid, which met no stall to cut, the check that no stall falls
+outside the pushed slice and its partner, and the expected drop counts of
+silent and stranded records.
+
+In run two_carriers of the 2.0 bench each slice was marked for 65 or 66
+cycles in all and held no unread pair while marked, and in the past-bound
+runs no slice was marked, which a scratch monitor of the mark outside the
+repository counted on the 2.1 RTL.
