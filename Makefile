@@ -334,8 +334,9 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # ----------------------------------------------------------------------------
 
 # Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick dual-bench-ports dual-bench-credits dual-bench-past-bound-selftest unit bench-ports synth flow-ci equiv-placed-slice early-slice early-top \
-            check-withdrawn check-withdrawn-selftest
+CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick dual-bench-ports dual-bench-credits dual-bench-past-bound-selftest \
+            dual-eco-check-patch dual-eco-quick dual-eco-bench-hold-rule-ci unit bench-ports synth flow-ci equiv-placed-slice early-slice \
+            early-top check-withdrawn check-withdrawn-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -373,9 +374,9 @@ TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 
 # Layout to GDS, the sign-off runs, then every check, each run after a failure.
 SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps \
-                 bump-sources eco-final dual-build
+                 bump-sources eco-final dual-build dual-eco-layout
 SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch \
-                 dual-check-patch dual-own
+                 dual-check-patch dual-own dual-eco-check-patch dual-eco-own-all
 OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco eco-diff-selftest flat-timing
 
 define run_steps
@@ -414,14 +415,28 @@ signoff-run-top:
 signoff-run-eco:
 	$(SIGNOFF) run signoff/irc_top-eco.toml $(SIGNOFF_FLAGS)
 
-# One run at a time, each to its end, release 1.x first and then the
-# derivative. A slice's run comes before its top's, since a top's run looks
-# for it when it starts to judge the slice's GDS. Two top runs side by side
-# outgrew the machine's 47 GB, and the kernel killed one.
+# The top runs one at a time, each to its end, and a slice's run beside
+# the top run before its own top's. A slice's run comes before its top's,
+# since a top's run looks for it when it starts to judge the slice's GDS.
+# Two top runs side by side outgrew the machine's 47 GB, and the kernel
+# killed one; a slice run beside a top run fits, and so does the 2.1
+# slice's equivalence proof, which takes about half an hour.
+SIGNOFF_PAIRS := signoff-run-slice signoff-run-top+signoff-run-slice-dual+dual-eco-equiv-slice \
+                 signoff-run-eco+signoff-run-slice-dual-eco \
+                 signoff-run-top-dual signoff-run-top-dual-eco
+
 signoff-runs:
+	@mkdir -p $(SIGNOFF_RUNS)
 	status=0; \
-	for run in signoff-run-slice signoff-run-top signoff-run-eco signoff-run-slice-dual signoff-run-top-dual; do \
-	  $(MAKE) --no-print-directory $$run || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	  pids=; \
+	  for run in $$(echo $$pair | tr + ' '); do \
+	    { start=$$(date +%s); $(MAKE) --no-print-directory $$run > $(SIGNOFF_RUNS)/$$run.log 2>&1; rc=$$?; \
+	      echo "$$run exit $$rc after $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_RUNS)/$$run.log; exit $$rc; } & \
+	    pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for run in $$(echo $$pair | tr + ' '); do tail -n 2 $(SIGNOFF_RUNS)/$$run.log; done; \
 	done; \
 	exit $$status
 
@@ -669,3 +684,4 @@ include dual/dual.mk
 # ----------------------------------------------------------------------------
 
 include eco/release-2.1.mk
+include eco/layout-2.1.mk

@@ -95,6 +95,22 @@ DUAL_ECO_OWN_STEPS := dual-eco-own dual-eco-bench-credits dual-eco-bench-hold-ru
 dual-eco-own-all:
 	$(call run_steps,$(DUAL_ECO_OWN_STEPS))
 
+# -----------------------------------------------------------------------------
+# Hand-off views of both 2.1 levels
+# -----------------------------------------------------------------------------
+
+# The 1.x rules in the 2.1 build folder, on the ECO databases and the 2.1
+# sign-off runs. Neither starts a layout stage.
+DUAL_ECO_HANDOFF_RUNS ?= $(SIGNOFF_RUNS)
+DUAL_ECO_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff/dual-eco HANDOFF_RUNS=$(DUAL_ECO_HANDOFF_RUNS) HANDOFF_RUN_SUFFIX=-dual-eco \
+                   $(foreach level,irc_slice irc_top,handoff_variant_$(level)=eco21 \
+                     handoff_results_$(level)=$(DUAL_ECO_BUILD)/$(level)/results/asap7/$(level)/eco21)
+
+.PHONY: dual-eco-handoff-all
+
+dual-eco-handoff-all: $(DUAL_ECO_SOURCE)/applied
+	$(DUAL_ECO_MAKE) $(DUAL_ECO_HANDOFF) handoff
+
 # The proofs of slice mutants 95 and 90 and top mutant 99 on the 2.1 RTL
 .PHONY: dual-eco-mutant-proofs
 

@@ -407,73 +407,77 @@ log "clock leaves: [dict size $leaf_load] leaf nets take [llength $added_registe
 # The new registers join a chain of their clock ahead of the old register of
 # that clock nearest to them, in nearest-neighbour order, and take its scan
 # enable.
-set sum_x 0
-set sum_y 0
-foreach entry $added_registers {
-  lassign [pin_center [lindex [[lindex $entry 0] getITerms] 0]] x y
-  set sum_x [expr { $sum_x + $x }]
-  set sum_y [expr { $sum_y + $y }]
-}
-set center_x [expr { $sum_x / [llength $added_registers] }]
-set center_y [expr { $sum_y / [llength $added_registers] }]
-set clock [lindex $added_registers 0 1]
+if { [llength $added_registers] == 0 } {
+  log "scan: no new registers"
+} else {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $added_registers {
+    lassign [pin_center [lindex [[lindex $entry 0] getITerms] 0]] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set center_x [expr { $sum_x / [llength $added_registers] }]
+  set center_y [expr { $sum_y / [llength $added_registers] }]
+  set clock [lindex $added_registers 0 1]
 
-set target ""
-set target_distance 0
-foreach inst [$block getInsts] {
-  if { ![dict exists $masters [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if { $clock_net == "NULL" || ![string match "clknet_leaf_*_$clock" [$clock_net getName]] } {
-    continue
-  }
-  lassign [pin_center [$inst findITerm CLK]] x y
-  set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
-  if { $target == "" || $distance < $target_distance } {
-    set target $inst
-    set target_distance $distance
-  }
-}
-
-set scan_in     [[$target findITerm SI] getNet]
-set scan_enable [[$target findITerm SE] getNet]
-set previous    $scan_in
-lassign [pin_center [$target findITerm SI]] here_x here_y
-set pending [lmap entry $added_registers { lindex $entry 0 }]
-set order {}
-while { [llength $pending] } {
-  set best_index 0
-  set best_distance -1
-  set index 0
-  foreach inst $pending {
-    lassign [pin_center [$inst findITerm SI]] x y
-    set distance [expr { abs($x - $here_x) + abs($y - $here_y) }]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      set best_index $index
-      set best_distance $distance
+  set target ""
+  set target_distance 0
+  foreach inst [$block getInsts] {
+    if { ![dict exists $masters [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
     }
-    incr index
+    set clock_net [[$inst findITerm CLK] getNet]
+    if { $clock_net == "NULL" || ![string match "clknet_leaf_*_$clock" [$clock_net getName]] } {
+      continue
+    }
+    lassign [pin_center [$inst findITerm CLK]] x y
+    set distance [expr { abs($x - $center_x) + abs($y - $center_y) }]
+    if { $target == "" || $distance < $target_distance } {
+      set target $inst
+      set target_distance $distance
+    }
   }
-  set inst [lindex $pending $best_index]
-  set pending [lreplace $pending $best_index $best_index]
-  lappend order $inst
-  lassign [pin_center [$inst findITerm SI]] here_x here_y
+
+  set scan_in     [[$target findITerm SI] getNet]
+  set scan_enable [[$target findITerm SE] getNet]
+  set previous    $scan_in
+  lassign [pin_center [$target findITerm SI]] here_x here_y
+  set pending [lmap entry $added_registers { lindex $entry 0 }]
+  set order {}
+  while { [llength $pending] } {
+    set best_index 0
+    set best_distance -1
+    set index 0
+    foreach inst $pending {
+      lassign [pin_center [$inst findITerm SI]] x y
+      set distance [expr { abs($x - $here_x) + abs($y - $here_y) }]
+      if { $best_distance < 0 || $distance < $best_distance } {
+        set best_index $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $pending $best_index]
+    set pending [lreplace $pending $best_index $best_index]
+    lappend order $inst
+    lassign [pin_center [$inst findITerm SI]] here_x here_y
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    [$inst findITerm SE] connect $scan_enable
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$target findITerm SI] disconnect
+  [$target findITerm SI] connect $previous
+  log "scan: [llength $order] registers ahead of [$target getName], from [$scan_in getName]"
+  set chain_file [open $::env(ECO_RESULTS_DIR)/7_patch_chain.txt w]
+  puts $chain_file "before [$target getName]"
+  foreach inst $order {
+    puts $chain_file [$inst getName]
+  }
+  close $chain_file
 }
-foreach inst $order {
-  [$inst findITerm SI] connect $previous
-  [$inst findITerm SE] connect $scan_enable
-  set previous [[$inst findITerm QN] getNet]
-}
-[$target findITerm SI] disconnect
-[$target findITerm SI] connect $previous
-log "scan: [llength $order] registers ahead of [$target getName], from [$scan_in getName]"
-set chain_file [open $::env(ECO_RESULTS_DIR)/7_patch_chain.txt w]
-puts $chain_file "before [$target getName]"
-foreach inst $order {
-  puts $chain_file [$inst getName]
-}
-close $chain_file
 
 # -----------------------------------------------------------------------------
 # Nets that the patch touched
