@@ -90,7 +90,8 @@ signoff-release-dual-eco:
 	exit $$status
 
 # The project's own checks of release 2.1, each run after a failure
-DUAL_ECO_OWN_STEPS := dual-eco-own dual-eco-bench-credits dual-eco-bench-hold-rule dual-eco-bench-hold-rule-selftest
+DUAL_ECO_OWN_STEPS := dual-eco-own dual-eco-bench-credits dual-eco-bench-hold-rule dual-eco-bench-hold-rule-selftest \
+                      dual-eco-mutant-100
 
 dual-eco-own-all:
 	$(call run_steps,$(DUAL_ECO_OWN_STEPS))
@@ -110,6 +111,33 @@ DUAL_ECO_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff/dual-eco HANDOFF_RUNS=$(DUAL_ECO
 
 dual-eco-handoff-all: $(DUAL_ECO_SOURCE)/applied
 	$(DUAL_ECO_MAKE) $(DUAL_ECO_HANDOFF) handoff
+
+# Slice mutant 100 of the sign-off draw, ld_waiting high in every WAIT
+# cycle, marks the slice with every load, so stalls from skew are held as in
+# release 2.0. The sign-off bench reads only the top's ports and misses it;
+# the hold-rule steps of slices 0 and 7 must fail on it.
+MUTANT_100      := $(DUAL_ECO_BUILD)/mutant100
+MUTANT_100_FROM := state == WAIT \&\& !ld_ready;
+MUTANT_100_TO   := state == WAIT \&\& 1'b1;
+
+.PHONY: dual-eco-mutant-100
+
+dual-eco-mutant-100: $(DUAL_ECO_DESIGN)
+	rm -rf $(MUTANT_100)
+	mkdir -p $(MUTANT_100)
+	cp -r $(DUAL_ECO_SOURCE)/rtl $(DUAL_ECO_SOURCE)/tb $(MUTANT_100)/
+	sed -i "s/$(MUTANT_100_FROM)/$(MUTANT_100_TO)/" $(MUTANT_100)/rtl/slice/irc_joint_load.sv
+	@test "$$(diff $(DUAL_ECO_SOURCE)/rtl/slice/irc_joint_load.sv $(MUTANT_100)/rtl/slice/irc_joint_load.sv | grep -c '^>')" = 1 || \
+	  { echo "mutant 100 does not change exactly one line of irc_joint_load.sv"; exit 1; }
+	sed -e 's|$(DUAL_ECO_SOURCE)/|$(MUTANT_100)/|' $(DUAL_ECO_DESIGN) > $(MUTANT_100)/design.json
+	@if $(DUAL_ECO_MAKE) DESIGN_TOP=$(MUTANT_100)/design.json RTL_DIR=$(MUTANT_100)/rtl PORT_BENCH="$(HOLD_RULE_BENCH)" \
+	    PORT_TOP=irc_tb_hold_rule PORT_LOGS=$(MUTANT_100) PORT_PLUSARGS="$(HOLD_RULE_STEPS)" PORT_RUN=steps \
+	    bench-ports-extra > $(MUTANT_100)/run.out 2>&1; then \
+	  echo "the hold-rule steps passed with mutant 100"; exit 1; \
+	fi
+	@grep -m 2 "BENCH FAIL at.*where no hold is allowed" $(MUTANT_100)/steps.log || \
+	  { echo "the hold-rule steps failed with mutant 100, but not on a hold"; exit 1; }
+	@echo "the hold-rule steps catch mutant 100"
 
 # The proofs of slice mutants 95 and 90 and top mutant 99 on the 2.1 RTL
 .PHONY: dual-eco-mutant-proofs
