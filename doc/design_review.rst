@@ -162,7 +162,7 @@ following table.
 ====  ================================================  =========  ================================================  ================================================
 No.   Failing case                                      Severity   Fix, or reason for none                           Covered by
 ====  ================================================  =========  ================================================  ================================================
-D4    Past the bound, both carriers of a slice back to  minor      Fixed in 2.1: the slice marks itself congested    make dual-eco-bench-past-bound
+D4    Past the bound, both carriers of a slice back to  minor      Fixed in 2.1: the slice marks itself congested    make dual-eco-bench-run-past_bound_21
       back at site A and their partners 3,504 to                   only while its joint load waits for the engine,   (+test=past_bound_21): steps and one stream from
       3,520 cycles later stall the decode, and the                 and cred_paired is high only while marked         3,504 to 5,000 cycles, no hold, stalls within
       stall raises a hold that keeps the slice's own               (specification, section 21.2). A stall from skew  38 + 2c, no in-bound stall or drop, no pair

@@ -834,3 +834,15 @@ The bound is counted at the ingress. A source that resumes after
 s_axis_tready was low should send the two sites' waiting records in their
 order of arrival, since sending one site's records ahead of the other's
 widens those pairs against the bound.
+
+13.3 Hand-off views
+-------------------
+
+make dual-eco-handoff-all writes the views of both 2.1 levels, with the
+files of section 2, into build/handoff/dual-eco/irc_slice/ and
+build/handoff/dual-eco/irc_top/, from the ECO databases and the sign-off
+runs irc_slice-dual-eco and irc_top-dual-eco, and reads every mode and
+corner back alone. The slice's LEF is that of release 2.0, and its
+Liberty has 2.0's pins with timing tables written again from the ECO
+database. Power at the workload is 35.8 mW a slice and 303.3 mW for the
+top, as in release 2.0 (run R21).

@@ -1898,3 +1898,32 @@ In run two_carriers of the 2.0 bench each slice was marked for 65 or 66
 cycles in all and held no unread pair while marked, and in the past-bound
 runs no slice was marked, which a scratch monitor of the mark outside the
 repository counted on the 2.1 RTL.
+
+21.10 Netlist difference and ECO targets
+----------------------------------------
+
+The 2.1 levels are built as ECOs on the routed 2.0 databases, the slice
+first and then the top on the slice's new views, by the rules of release
+1.1 (section 19.2). The difference of each level's 2.1 synthesis against
+its routed 2.0 netlist is given in the following table, and the ECO's
+targets were set from it before any sign-off run: every 2.0 cell keeps its
+place, repair may add a quarter of the patch, and the router may move as
+many nets again as the patch connects to.
+
+=================================  ===========================  ===========================
+Item                               irc_slice-dual-eco           irc_top-dual-eco
+=================================  ===========================  ===========================
+registers that differ              cred_paired, and congested   u_regfile.s_axil_rdata[0]
+                                   added
+patch cells                        15 (the mark and 14 gates)   97 (13 of them input
+                                                                buffers)
+2.0 cells swept                    1                            22
+goals: removed, moved, added,      1, 0, 19, 72                 22, 0, 122, 308
+nets rerouted
+=================================  ===========================  ===========================
+
+The new register of the slice joins a core_clk clock leaf and a scan chain
+of the slice, so the slice's chains grow by one flop. The slice's LEF is
+equal to release 2.0's, and the frozen tables keep the ports, pins, pin
+order, outline and placement of both 2.0 DEFs, with the swept cells as
+their only exceptions.
