@@ -420,10 +420,13 @@ signoff-run-eco:
 # since a top's run looks for it when it starts to judge the slice's GDS.
 # Two top runs side by side outgrew the machine's 47 GB, and the kernel
 # killed one; a slice run beside a top run fits, and so does the 2.1
-# slice's equivalence proof, which takes about half an hour.
-SIGNOFF_PAIRS := signoff-run-slice signoff-run-top+signoff-run-slice-dual+dual-eco-equiv-slice \
+# slice's equivalence proof. That proof took 27 minutes beside two runs in
+# development but 52 beside the first top run and the 2.0 slice's run of
+# a release run, so it goes beside the 2.0 top's run, which has no other
+# company.
+SIGNOFF_PAIRS := signoff-run-slice signoff-run-top+signoff-run-slice-dual \
                  signoff-run-eco+signoff-run-slice-dual-eco \
-                 signoff-run-top-dual signoff-run-top-dual-eco
+                 signoff-run-top-dual+dual-eco-equiv-slice signoff-run-top-dual-eco
 
 signoff-runs:
 	@mkdir -p $(SIGNOFF_RUNS)

@@ -231,9 +231,9 @@ dual-eco-layout: dual-eco-final dual-eco-slice-views
 DUAL_ECO_SLICE_SYNTH := $(DUAL_ECO_BUILD)/irc_slice/synth
 DUAL_ECO_TOP_SYNTH   := $(DUAL_ECO_BUILD)/irc_top/synth
 
-# The slice's proof took 27 minutes beside two sign-off runs, close to the
-# default budget.
-dual-eco-equiv-%: EQUIV_BUDGET = 3600
+# The slice's proof took 27 minutes beside two sign-off runs in development
+# and 52 beside two in a release run, close to an hour's budget.
+dual-eco-equiv-%: EQUIV_BUDGET = 5400
 
 # $(call dual_eco_equiv_slice,NETLIST,JOB DIR)
 dual_eco_equiv_slice = $(call equivalence,irc_slice,$(DUAL_ECO_SLICE_SYNTH)/irc_slice.words.v,$(1), \
