@@ -845,4 +845,8 @@ runs irc_slice-dual-eco and irc_top-dual-eco, and reads every mode and
 corner back alone. The slice's LEF is that of release 2.0, and its
 Liberty has 2.0's pins with timing tables written again from the ECO
 database. Power at the workload is 35.8 mW a slice and 303.3 mW for the
-top, as in release 2.0 (run R21).
+top, as in release 2.0 (run R21). In run R22 every mode and corner of
+both levels read back within 0.001 ps of the ECO database (the top's
+port paths at FF). The top's worst hold in the layout tool's timer is
++0.121 ps at FF, on the path from egr_ready to the egress output
+registers that release 2.0 has too.

@@ -39,6 +39,12 @@ r16_past_bound.rst                 irc_top      bench          n/a        n/a   
 r17_mutant_proofs.rst              both         proofs         n/a        n/a     n/a      n/a       n/a  n/a
 r18_release_2_0.rst                irc_slice    release        +35.6      0       +8.1     0         0    7,987
 r18_release_2_0.rst                irc_top      release        +28.8      0       +2.4     n/a       0    6,958
+r19_hold_rule.rst                  irc_top      bench          n/a        n/a     n/a      n/a       n/a  n/a
+r20_review_2_1.rst                 both         review         n/a        n/a     n/a      n/a       n/a  n/a
+r21_eco_2_1.rst                    irc_slice    ECO sign-off   +35.6      0       +8.1     0         0    7,989
+r21_eco_2_1.rst                    irc_top      ECO sign-off   +28.8      0       +2.8     n/a       0    6,964
+r22_release_2_1.rst                irc_slice    release        +35.6      0       +8.1     0         0    7,989
+r22_release_2_1.rst                irc_top      release        +28.8      0       +2.8     n/a       0    6,964
 =================================  ===========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;

@@ -25,6 +25,19 @@ irc_slice-dual,setup_slack_ns,0.035606
 irc_slice-dual,synth_cells,41139
 irc_slice-dual,timed_endpoints,44424
 irc_slice-dual,wire_length_um,334172
+irc_slice-dual-eco,bench_rb_interval_cycles,91
+irc_slice-dual-eco,cell_area_um2,7988.69
+irc_slice-dual-eco,core_area_um2,15075.4
+irc_slice-dual-eco,die_area_um2,15621.5
+irc_slice-dual-eco,excepted_endpoints,0
+irc_slice-dual-eco,exceptions,4
+irc_slice-dual-eco,hold_slack_ns,0.008066
+irc_slice-dual-eco,period_ns,1.16257
+irc_slice-dual-eco,power_mw,35.7831
+irc_slice-dual-eco,setup_slack_ns,0.035612
+irc_slice-dual-eco,synth_cells,41210
+irc_slice-dual-eco,timed_endpoints,44428
+irc_slice-dual-eco,wire_length_um,334448
 irc_top,bench_rb_interval_cycles,168
 irc_top,cell_area_um2,6608.46
 irc_top,core_area_um2,29568.2
@@ -53,6 +66,20 @@ irc_top-dual,setup_slack_ns,0.028813
 irc_top-dual,synth_cells,28431
 irc_top-dual,timed_endpoints,37721
 irc_top-dual,wire_length_um,520899
+irc_top-dual-eco,bench_rb_interval_cycles,91
+irc_top-dual-eco,cell_area_um2,6963.79
+irc_top-dual-eco,core_area_um2,30061
+irc_top-dual-eco,die_area_um2,174712
+irc_top-dual-eco,excepted_endpoints,1180
+irc_top-dual-eco,exceptions,18
+irc_top-dual-eco,hold_slack_ns,0.002752
+irc_top-dual-eco,max_delays_ns,3.72257
+irc_top-dual-eco,period_ns,1.16257
+irc_top-dual-eco,power_mw,303.28
+irc_top-dual-eco,setup_slack_ns,0.028845
+irc_top-dual-eco,synth_cells,28371
+irc_top-dual-eco,timed_endpoints,37721
+irc_top-dual-eco,wire_length_um,521921
 irc_top-eco,bench_rb_interval_cycles,168
 irc_top-eco,cell_area_um2,6644.16
 irc_top-eco,core_area_um2,29568.2
