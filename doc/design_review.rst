@@ -11,7 +11,8 @@ concrete case, checked against the plan and the kit, and the plan was
 corrected before the RTL was written. A second review of the corrected
 plan found five further cases, and a review of the release 2.0 plan three
 more. The release 2.1 rule was reviewed twice from its specification
-section alone (section 5). This document keeps the result.
+section alone (section 5), and the release 2.2 rule twice (section 6).
+This document keeps the result.
 Each finding names the testbench run or sign-off check that covers it.
 The testbench runs are named by their plusargs (+test=NAME).
 
@@ -250,3 +251,153 @@ F5    The margins rest on the engine period of 91       minor      Section 21.2 
 F6    Wording: the top's change and the cycles in       editorial  Corrected.                                        \-
       which the arrival clocks run.
 ====  ================================================  =========  ================================================  ================================================
+
+6 Review of Release 2.2
+=======================
+
+Release 2.2 changes the age of records in the aligner (specification,
+section 22). The plan's first form of the rule failed its own review in
+G1 to G4. The specification section was then reviewed from the
+requirements and the section alone, and its findings are H1 to H11; the
+revised section was reviewed the same way, and its findings are J1 to
+J12. H12, H13 and J13 were found by the testbench on drafts of the RTL.
+The rows of release 2.1 that the change closes or leaves open (D5, E1,
+F1 and F2) are given again with their state in 2.2. The rows are listed
+in the following table.
+
+====  ================================================  =========  ================================================  ================================================
+No.   Failing case                                      Severity   Fix, or reason for none                           Covered by
+====  ================================================  =========  ================================================  ================================================
+D5    A slice's site B is silent; egress stops twice    serious    Fixed in 2.2 for a silent site, a lost partner    +test=stop_age_22 (causes silent, past, link):
+      for 200 cycles early in a site A record's life,              and a partner past the bound: a record that a     stops of 200, 1,000, 3,000 and 20,000 cycles
+      so every arrival clock stops for 400 cycles and              hold or a drain has touched ages in the stream    early, midway and late in the life of records
+      the record ages out 400 cycles late while the                of its carrier and site, and one whose partner    that leave by age, with pairs of other slices at
+      record that needs its slot arrives on time: the              is not due leaves as soon as its stream ends its  and near the bound; +test=silent_drain.
+      decode stalls about 360 cycles without hold.                 life (specification, sections 22.3 and 22.6).
+                                                                   Stays open in 2.0 and 2.1 as stated behaviour,
+                                                                   and in 2.2 for records stranded by a map change
+                                                                   (F1).
+E1    After a link reset, control reset or silent       serious    Fixed in 2.2 for a link reset and a silent site   +test=stop_age_22 causes link and ctl;
+      site, egress back-pressure within a stranded                 as D5. A control reset strands records as a map   +test=restart.
+      record's life delays its age drop and can lose               change does and stays as in 2.1 (F1).
+      in-bound pairs of other slices.
+F1    A carrier-map write strands a record of slice X;  serious    Open in 2.2. A stranded record's stream never     +test=stop_age_22 causes remap and ctl: stalls
+      an egress stop 50 cycles later holds 400 cycles              reaches the end of its life, so it keeps the age  measured, kept as release 2.1's.
+      of its life; X stalls about 330 cycles without               of release 2.1 (section 22.6). No rule within
+      hold on the record that needs the slot, and a                the slice's ports tells an unmapped carrier from
+      pair of slice Z within the bound ages past the               a late one without risking records within the
+      limit.                                                       bound (H1, J3). The fix is the plan's fallback,
+                                                                   a mark from the header decode on a map write
+                                                                   that flushes the old carrier's records, left for
+                                                                   a later release.
+F2    The bound of 941 + 2c cycles counted the ingress  serious    Fixed in 2.2 for the causes of D5: the stalls     +test=stop_age_22: every stall and the lag
+      payback wrongly, and after long stops the stall              are derived from the timing of an age drop        repayment checked against the section's figures.
+      does not fall again.                                         (section 22.4), and the lag is repaid at the
+                                                                   engines' 43 cycles per RB time less those stalls
+                                                                   (section 22.6).
+G1    With one stream per site the age starts at the    serious    A stream per carrier and site, advanced by the    +test=rotating_order: the 16 carriers of each
+      first carrier's record of a position, up to 132              record's own first beat, so the age starts at     site in a rotating order, every carrier at the
+      cycles before carrier 15's own record, and a                 its own arrival. A record that no hold or drain   bound, no drop.
+      pair at the bound is dropped 59 cycles before                touched keeps the age of release 2.1 and its 73
+      its partner.                                                 spare cycles whatever the carriers' places
+                                                                   (sections 22.2, 22.5; interface specification,
+                                                                   section 7.7).
+G2    Site B of a column-3 slice is silent and the      serious    A record in stream time whose partner is not due  +test=silent_drain: a silent site through a stop
+      egress stops for 3,000 cycles; a fraction                    waits for no fraction, so its credit is back 42   and its drain.
+      counted in cycles makes the decode stall about               + 2c cycles after its stream's record at p + 15,
+      52 cycles without hold in every RB time of the               while the next record of the stream needs at
+      drain.                                                       least 124 unheld cycles (section 22.4). One
+                                                                   stall per carrier remains when the site falls
+                                                                   silent near the bound (J13).
+G3    link_rst_n is held 0.4 ms while the core keeps    serious    Each stream has a valid flag, cleared at the      +test=restart: link resets of 0.4 ms and of a
+      its state; the sources resume 382 RB times                   slice's reset and after a standstill of 3,584     few cycles in mid-traffic, a core reset, each
+      behind, every new record reads as old and is                 unheld cycles, and is seeded by its next record;  followed by traffic at the bound.
+      dropped, and nearly every pair is lost for                   a stream is only compared with its own last
+      86,000 cycles.                                               position, and a record whose stream stands keeps
+                                                                   the age of release 2.1 (section 22.7).
+G4    A slice serving carriers 1 and 9 has carrier 1    serious    A record whose stream stands before the end of    +test=restart part remap: a carrier unmapped and
+      replaced by 5; carrier 1's records never age by              its life keeps the age of release 2.1, so         mapped again with the other carrier at the
+      stream, carrier 5 finds no slot and carrier 9                stranded records leave at the age limit as in     bound.
+      loses an in-bound pair per RB time.                          release 2.1.
+H1    The first form's site-position row dropped        serious    Row removed; no rule compares positions across    +test=restart (short link reset);
+      records within the bound when one carrier of a               carriers.                                         +test=stop_age_22.
+      slice stopped before the other, and for a few
+      cycles after a short link reset.
+H2    The map-change stall in a drain was not charged   serious    No map-change rule remains in 2.2 (F1).           \-
+      to other slices' pairs.
+H3    The section admitted pairs lost near the bound    serious    The tables name the cases in which pairs can be   +test=stop_age_22 cause past.
+      behind the stalls of a slice whose partner is                lost behind stalls (section 22.6) and the runs
+      3,517 to 3,541 cycles late, while its tables                 count them.
+      denied any loss.
+H4    A stall could end a stream's DRAIN rate while     moderate   A record whose stream ran its life fast ages in   +test=silent_drain.
+      the backlog remained, after which a silent                   stream time whatever the rate (section 22.3),
+      partner's records stalled up to 64 cycles per RB             and DRAIN ends on an interval of 200 unheld
+      time.                                                        cycles.
+H5    A partner stream that had stood still for 1,000   moderate   Due needs w' - w <= 320 (section 22.3).           +test=stop_age_22 cause silent.
+      cycles at p - 1 was taken as due.
+H6    The partner counted as not due between its first  moderate   The partner is due while its stream stands at p   +test=rotating_order; +test=stop_age_22.
+      beat and its append, so the waiting head could               and w' <= 8.
+      be dropped in that window.
+H7    Position and stamp of a stream might be written   serious    Both are written in the cycle of the record's     +test=rotating_order.
+      in different cycles, which would drop every pair  if built   first beat, its slot take (section 22.2).
+      above 3,376 cycles.                               so
+H8    The drain figures assumed 32 records per RB       moderate   Figures given for n records per RB time (section  +test=silent_drain; +test=stop_age_22.
+      time, and the due threshold of 60 failed below               22.4); the lower threshold was removed (J1).
+      31.
+H9    A move of 16 cycles of a carrier's place is not   moderate   A record that no hold or drain touched keeps the  +test=rotating_order.
+      realistic for an inter-site MAC.                             age of release 2.1, so moves cost nothing at the
+                                                                   mission rate; in stream time the interface
+                                                                   allows 32 cycles (section 22.5).
+H10   The site row needed every carrier of a site to    moderate   No rule compares positions across carriers.       \-
+      share its position numbering.
+H11   Arithmetic: an off-by-one between the timing of   minor      Derived once in section 22.4 with the two-cycle   \-
+      a drop and the spare, rounding, and figures that             check.
+      disagreed between sections.
+H12   The first drafts of the RTL aged every record in  serious    Records that arrive outside a drain and that no   make dual-age-bench; +test=silent_burst.
+      its stream; the release 2.0 sign-off run drops               hold touches keep the age of release 2.1, and a
+      failed on its full-buffer part and run remap                 stream that runs fast counts only within 4,095
+      lost a pair.                                                 unheld cycles of a hold (section 22.3). Found by
+                                                                   make bench on the drafts.
+H13   The lag after a stop was said to be repaid at     moderate   Section 22.6 states the engines' limit. Found by  +test=stop_age_22; +test=silent_drain.
+      the ingress spare; the drain is limited by the               the 2.2 runs, on 2.1 and 2.2 alike.
+      LDL engines to 43 cycles per RB time.
+J1    A fixed lower limit of 24 cycles on the           serious    Lower limit removed: 0 <= w' - w <= 320.          +test=stop_age_22; +test=silent_drain.
+      partner's lead fails in a drain with few records
+      per RB time, and in-bound pairs are dropped.
+J2    A mid-drain stall of 72 cycles ends DRAIN, after  serious    A record whose stream ran its life fast (t -      +test=stop_age_22 parts with stops of 20,000
+      which new records are not held and the release               stamp < 3,336 unheld cycles within 4,095 of a     cycles.
+      2.1 stall returns.                                           hold) ages in stream time whatever the rate.
+J3    The stranded row counted cycles, so a short link  serious    Row removed; map changes stay as in release 2.1   +test=restart; +test=all_stop.
+      reset that loses a record of a carrier at each               (F1).
+      site, or decode stalls, drop in-bound records of
+      moving carriers.
+J4    The map-change figures were wrong: the new        serious    No map-change rule remains; the case is release   +test=stop_age_22 causes remap and ctl.
+      carrier need not take the old one's place.                   2.1's (F1), whose stalls the runs measure.
+J5    Held records had no age backstop, so a source     serious    u > 3,520 expires every record (section 22.3).    \-
+      that repeats a position keeps their heads
+      forever.
+J6    The figures held only at 32 records per RB time.  moderate   Given for n records per RB time.                  \-
+J7    The requirement on a site that starts late could  moderate   Dropped as a requirement; stated as a behaviour   \-
+      not be met by a remote site.                                 for integrators (interface specification,
+                                                                   section 7.7).
+J8    A HELD stream that no longer moves keeps the      minor      Stated; a record taken then ages in stream time,  \-
+      slice draining for up to 3,584 cycles.                       which is safe for a record whose partner is due.
+J9    The place-move requirement's point of             minor      Defined at the ingress against the RB time grid   \-
+      measurement was not defined.                                 (interface specification, section 7.7).
+J10   Site flags, stamp wrap, reset values and clock-   minor      Site flags removed; the stream registers and      \-
+      gate enables were not specified.                             their reset and enables are given in section
+                                                                   22.2.
+J11   The drop rate for a run of expired heads is not   minor      The examine stage takes one head per visit, as    \-
+      stated.                                                      in release 2.1; not changed.
+J12   Tables and text disagreed on several figures.     minor      Corrected.                                        \-
+J13   The testbench found, on the fourth draft, that a  serious    A record in stream time with a due partner now    +test=stop_age_22 cause past;
+      partner site that falls silent right after a                 waits until the partner's stream has stood 320    +test=silent_drain.
+      record near the bound makes the next record's                unheld cycles. No in-bound pair was lost in the
+      partner look due, and that in a drain one site's             runs after it; the silent-site case keeps one
+      stream can run ahead of the other's, so that an              stall per carrier of at most 363 + 2c - 4n
+      in-bound partner came 153 cycles after its                   cycles (section 22.6).
+      stream's record at p + 15 and the pair was
+      dropped (four pairs in the stops of 20,000
+      cycles).
+====  ================================================  =========  ================================================  ================================================
+

@@ -490,6 +490,57 @@ s_axis_tready was low widens those pairs, and that counts against it.
 Sources that interleave the two sites' waiting records in their order of
 arrival keep the pairs as they were.
 
+7.7 Release 2.2
+---------------
+
+Release 2.2 keeps the age of release 2.1 for a record that arrives
+outside a drain and that no hold touches. Once egress back-pressure has
+held the ingress within a record's life, or the record arrived while the
+slices were draining, its age follows the stream of its own carrier and
+site at the slice, that is the positions (RB and group) of the carrier's
+later records, and cycles count only within the last RB time of its life
+and while the stream stands still (Farmington-IRC Specification, section
+22). Such a record whose partner is not due when its stream reaches the
+end of its life is dropped at once. An egress stop therefore no longer
+delays the age drop of a record whose partner site is silent, whose
+partner was lost, or whose partner is past the bound, against the records
+that need its slot. VERSION reads 0x00020002. The ports, their timing and
+INGRESS_HOLD are those of release 2.1.
+
+The rule asks one thing of the sources besides the 4 us bound of section
+7.1 and the position order of each carrier's records: a carrier's place
+within its RB time at a site, the time of its record at the ingress
+against the RB time grid of 225.05 cycles, may move by at most 32 cycles
+(37.2 ns) between any two of its records up to 16 RB times apart. The
+move matters only for a record in stream time, whose partner must come
+within 320 cycles after the partner site's previous record of the
+carrier, which leaves 27 cycles for decode stalls between the two at the
+largest move.
+
+The behaviour after back-pressure is given in the following table for a
+slice in column c, with H the cycles of hold within the life of a record
+that leaves by age and n the records per RB time at the ingress.
+
+=========================================  ===============================================================
+Case                                       Release 2.2
+=========================================  ===============================================================
+egress stopped for any time, every slice   held through the stop and the drain, no record dropped
+within the bound
+silent site, partner more than 3,600       no stall without hold while n >= 12, but one stall per
+cycles late, link reset, H > 0             carrier of at most 363 + 2c - 4n cycles when a site falls
+                                           silent near the bound; the lag is repaid at the 43 cycles per
+                                           RB time that the LDL engines have to spare
+partner 3,517 to 3,600 cycles late, H > 0  the record waits until its partner's stream has stood for 320
+                                           cycles, so the ingress stalls without hold in the drain
+records stranded by a map change or a      as release 2.1 (section 7.6)
+control reset, H > 0
+the same cases, H = 0                      as release 2.1
+=========================================  ===============================================================
+
+The first pairs of a site that starts, or resumes after standing for
+3,584 cycles, 3,376 cycles or more behind the other site can be lost if
+a hold or a drain falls within their life.
+
 8 Concurrent Requests
 =====================
 

@@ -1927,3 +1927,428 @@ of the slice, so the slice's chains grow by one flop. The slice's LEF is
 equal to release 2.0's, and the frozen tables keep the ports, pins, pin
 order, outline and placement of both 2.0 DEFs, with the swept cells as
 their only exceptions.
+
+
+22 Release 2.2
+==============
+
+22.1 Change
+-----------
+
+Release 2.2 lets a record's age follow the stream that its carrier sends
+once egress back-pressure has held the ingress within the record's life,
+so that such a hold no longer returns the credit of a record that leaves
+by age late against the records that need its slot (review finding D5).
+A record that arrives outside a drain and that no hold touches ages as in
+release 2.1. Its interfaces, port names, pins, outlines, clocks, modes
+and targets are those of release 2.1, and it is built as a functional ECO
+on the routed release 2.1 databases of both levels. The changes against
+release 2.1 are listed in the following table. They are a patch that is
+applied to a copy of the release 2.1 sources.
+
+=================  ===================================================================
+Unit               Change
+=================  ===================================================================
+irc_aligner        a stream register set per carrier and site, a held flag per slot,
+                   a drain state, and the age rule of section 22.3 in a four-cycle
+                   age check
+register file      VERSION reads 0x00020002
+testbench          VERSION, and the runs of section 22.9
+=================  ===================================================================
+
+The header decode, the broadcast and credit stages, the congestion mark
+of release 2.1 and every other slice unit are unchanged. The arrival
+clock and the slot stamps of section 9.3 are kept, and the arrival clock
+still stops while bcast_hold is high. The levels are signed off as
+irc_slice-dual-age and irc_top-dual-age.
+
+22.2 Streams
+------------
+
+Every record carries its carrier, its RB and its group, so its position
+seq (section 9.2) is its source time in RB times of 225.05 cycles. The
+records of one carrier and site are sent in position order, one per RB
+time, and pass the slice's broadcast input in that order, since the
+header decode keeps the order of the ingress. The aligner therefore
+follows a stream for every carrier and site (32 streams). A stream is
+advanced by the first beat of every record of its carrier and site on the
+slice's own broadcast input (bcast_valid and bcast_first), whether or not
+the record finds a free slot. That is the cycle in which the record takes
+its slot, and the stream's position and stamp are written in it together.
+The new state is listed in the following table.
+
+=================  ======  ==============================================================
+Register           Bits    Content
+=================  ======  ==============================================================
+stream valid       32      the stream has a position; cleared by the slice's reset and after
+                           a standstill of more than 3,584 unheld cycles
+stream position    32x11   seq of the stream's last record
+stream stamp       32x12   arrival clock at the stream's last record
+stream rate        32x2    IDLE, HELD or DRAIN, below
+slot held          64      a hold has fallen within the life of the record in the slot, or
+                           the record arrived while the slice was draining
+hold age           12      unheld cycles since the last hold, held at 4,095
+=================  ======  ==============================================================
+
+The stream registers are enable flops on the slice's clock, not behind
+clock gates as the slot headers are, because a new gate in the routed
+slice would sit outside its balanced clock tree. Every cycle with bcast_hold high sets the
+rate of every stream to HELD and the held flag of every taken slot. A
+record of a stream whose rate is HELD sets it to DRAIN, and a record of a
+stream in DRAIN sets it to IDLE if at least 200 unheld cycles have passed
+since the stream's previous record. The slice is draining while any valid
+stream is HELD or DRAIN, and a record that takes its slot then is marked
+held. The record of a stream that is not valid seeds it, with the rate
+HELD while the slice is draining and IDLE otherwise, and the stream is
+never compared with a position from before. The last record of a stream
+is the record itself when it arrives, so a record's age in its stream
+starts at its own arrival. The rate is updated one cycle after the
+record, and the slice's drain state one cycle after the rates.
+
+22.3 Age rule
+-------------
+
+For a queued record of carrier k at site s with position p, the age check
+reads the stream of k at s (position q, stamp t) and the stream of k at
+the other site (position q', stamp t'), and forms
+
+.. math::
+
+   d = (q - p) \;\mathrm{mod}\; 1{,}911, \qquad w = \mathrm{now} - t, \qquad
+   w' = \mathrm{now} - t', \qquad u = \mathrm{now} - \mathrm{stamp}
+
+where now is the arrival clock and stamp is the record's own, so u is its
+age of release 2.1 and w the unheld cycles since its stream's last
+record. The record ages in its stream's time when it is held or when its
+stream ran its life fast: t - stamp < 3,336 unheld cycles at d = 15,
+against 3,375.75 at the mission rate, while the hold age is below 4,095.
+The partner is due when the other stream is valid and either stands at p
+- 1 with 0 <= w' - w <= 320, or stands at p with w' <= 8 (the partner is
+being written). The record is expired when any of the following holds.
+
+==========================================  ==============================================
+Condition                                   Meaning
+==========================================  ==============================================
+u > 3,520                                   the age of release 2.1, for every record
+d = 15, partner not due, w > 144            the end of the record's life at the mission
+                                            rate, for a partner that will not come
+d = 15, partner not due, stream time        after a hold nothing waits for the record
+d = 15, partner due, stream time, w' > 320  the partner's stream has stood for 320 unheld
+                                            cycles, so its next record is overdue
+stream time, d from 16 to 1,910, or the     the stream has passed the record's life,
+stream not valid                            restarted elsewhere, or stood for a full age
+                                            limit
+==========================================  ==============================================
+
+A record that no hold or drain has touched and whose partner is due
+therefore leaves exactly as in release 2.1, and so does every record
+whose stream stands still before the end of its life (d < 15). Only the
+head of a carrier's queue is dropped by age, as before, and a head whose
+carrier has a head at the other site is paired or dropped by the order
+rule.
+
+The sweep of section 9.3 is kept: one slot per site per cycle, so every
+slot is checked once in 32 cycles, now over four cycles: the slot is
+read, its position is formed, its carrier's streams are read and compared
+with it, and the rule is applied in the next cycle. A second sweep checks one stream per site per
+cycle and clears valid once w exceeds 3,584, the age limit plus two passes
+of the slot sweep, so every record of a stream has been found expired
+before its stream is taken again. Positions wrap at 1,911 as in the order
+rule of section 9.2, and every difference of positions is taken modulo
+1,911.
+
+22.4 Timing of an age drop
+--------------------------
+
+A condition that first holds in cycle X is found at most 32 cycles later,
+in cycle E, since the streams are read one cycle before the rule is
+applied. The head is selected at E + 1 and dropped at E + 4, and its
+credit is counted at the end of E + 4, leaves the slice on cred_free at E
++ 6, reaches the header decode at E + 7 + c and can be used at E + 8 + c,
+for a slice in column c. A stream's stamp is taken 2 + c cycles after its
+record's decode cycle, and w reaches 1 in the next cycle. A drop whose
+condition is w > F can therefore use its credit at most
+
+.. math::
+
+   2 + c + (F + 1) + 32 + 8 + c = F + 43 + 2c
+
+cycles after the decode cycle of the stream's record at p + 15, and a
+drop that waits for no fraction at most 42 + 2c cycles after it. The
+record that needs the slot is the stream's record at p + 16, decoded one
+interval I after p + 15. The decode needs four unheld cycles for each
+record between the two, so I is at least 124 unheld cycles while 32
+records per RB time reach the ingress (4n for n records). The decode
+stalls on the record without hold for
+
+.. math::
+
+   S = F + 43 + 2c - I
+
+cycles where that is positive. At the mission rate (I = 225.05) F = 144
+gives a credit 38 - 2c cycles early, as in release 2.1. A record in stream
+time whose partner is not due waits for no fraction, so S = 42 + 2c - I,
+which is not positive while at least 12 records per RB time pass the
+decode. A record in stream time whose partner is due but does not come
+waits until the partner's stream has stood for 320 unheld cycles, that
+is F = 320 - (w' - w), so S = 363 + 2c - (w' - w) - I. This happens once
+per carrier when a partner site that is near the bound falls silent, and
+for every record of a partner 3,517 to 3,600 cycles late.
+
+22.5 Spare of a pair at the bound
+---------------------------------
+
+A record that no hold or drain has touched and whose partner is due
+leaves by the age of release 2.1, so its pair forms for every difference
+D between the two decode cycles up to 3,517 cycles, and a pair at the
+bound keeps the 73 spare cycles of section 20.5, and 29 with one slice
+past the bound (section 21.4). This holds whatever the carriers' places
+within their RB times.
+
+A record in stream time whose partner is due keeps its pair while the
+partner's record reaches the slice within 320 unheld cycles after the
+partner site's previous record of the carrier. The partner's stream
+reaches p - 1 with that record, 225.05 cycles of source time before the
+partner, and before the stream of k at s reaches p + 15 when the pair is
+within the bound, so w' - w is not negative. For a record still unpaired
+at p + 15, D is at least 3,375.75 - m, so w' - w is at most 225.05 + 2 x 32
+= 289 cycles, within the limit of 320. The Farmington-IRC Interface
+Specification, section 7.7, lets a carrier's place move by at most 32
+cycles between two of its records up to 16 RB times apart, so at the
+mission rate the interval between the partner site's two records is at
+most 225.05 + 64 cycles and leaves 320 - 289.05 - 3 = 27 cycles for
+stalls of the decode between them, the three being those of a record in
+progress (91 cycles at fixed places). A drain shortens the interval. The
+partner counts as due from the first beat of its record (stream at p)
+until it is queued four or five cycles later, so no head is dropped in
+that window. At fixed places partners up to 3,600 cycles late are due.
+
+With one slice past the bound (section 21.4) its stalls of up to 41 + 2c
+cycles fall into that interval, so in stream time a pair at the bound can
+be lost at the largest carrier move, but not at fixed places. A record
+that no hold or drain has touched keeps the 29 cycles of release 2.1.
+
+A site that starts, or resumes after standing for 3,584 cycles, with its
+first records 3,376 cycles or more behind the other site has no valid
+stream when the other site's records reach p + 15. If those records are
+in stream time, they are dropped at once, so the first pairs of such a
+site can be lost when a hold or a drain falls within their life. At the
+mission rate with no hold they age as in release 2.1.
+
+22.6 Records that leave by age
+------------------------------
+
+The figures for a record whose partner will not come follow from section
+22.4 and are listed in the following table. H is the time for which
+egress back-pressure holds the ingress at any point in the record's life,
+c is the column of the slice, n the records per RB time, and the stall
+is the longest stall without hold on the record that needs the slot, at
+the worst phase of the slot sweep.
+
+=============================  =====================  ==================================================
+Cause                          H = 0                  H > 0, stop of any length
+=============================  =====================  ==================================================
+silent partner site            none                   none while n >= 12, else at most 42 + 2c - 4n;
+                                                      once per carrier, when the site falls silent
+                                                      within 320 cycles of the bound, at most
+                                                      363 + 2c - 4n
+partner past the bound, D      as release 2.1         the same as a silent site
+above 3,600 cycles             (section 21.4)
+partner past the bound, D      as release 2.1: at     at most 363 + 2c - 4n cycles per RB time during
+from 3,517 to 3,600 cycles     most 38 + 2c per RB    the drain, less the partner's lead, unless the
+                               time                   pair forms first
+link reset in mid-traffic,     none                   the same as a silent site
+partners lost in the FIFO
+records stranded by a map      as release 2.1         as release 2.1 (section 21.5): up to 1,518 + 2c
+change or by a control reset                          cycles
+=============================  =====================  ==================================================
+
+During a hold no stream moves and no stamp ages. When the hold comes, the
+held flag of every taken slot is set at once, so a record that has
+reached p + 15 and whose partner is not due is dropped within the hold or
+in the first cycles after it, and its credit is back before the drain
+reaches the record that needs it. The drain figures hold for any stop
+length H, because the rule reads positions and unheld cycles since the
+stream's last record, and neither grows during the stop. Release 2.1 gave
+stalls of up to 1,518 + 2c cycles here.
+
+A record stranded by a map change stands in a stream that no longer
+moves, and so does its carrier's stream at the other site, since the
+header decode drops the carrier's records at both sites. Its stream
+never reaches the end of its life, so it leaves by the age of release
+2.1, whose unheld cycles lag the source time during a drain, and release
+2.2 does not change this case. No rule within the slice's ports
+tells a carrier that a map write has removed from one whose records are
+late: a rule that drops both streams' records after a standstill was
+found to drop records within the bound after a short link reset and
+behind decode stalls (review findings H1 and J3). The plan's fallback, a
+mark from the header decode on a map write that flushes the old carrier's
+records in its old slice, would close it, and is left for a later
+release. A link reset empties the ingress FIFO, and a record whose
+partner was lost in it has a partner stream that has moved past p, so its
+partner is not due.
+
+After a stop the drain is limited by the LDL engines, not by the
+ingress. Each engine serves two carriers at a period of 91 cycles, 182 of
+every 225.05 cycles, so the engines work off their backlog, and the
+ingress repays its lag, by at most 43 cycles per RB time, while the
+ingress alone could spare 97 cycles (84 when the link limits it). The
+slices stay marked congested while their engines are behind, so the drain
+holds the ingress in the stalls on those slices. The lag is repaid at
+that rate less the stalls of the table. For a silent site, a lost partner
+and a partner more than 3,600 cycles late that is the whole 43 cycles per
+RB time, so a stop of 3,000 cycles is repaid in about 70 RB times (16,000
+cycles). Release 2.1 repaid 39 - 2c to 70 - 2c cycles per 16 RB times in
+these cases.
+
+A stall delays the records behind it. A pair of another slice whose
+partner it delays keeps its spare of section 22.5 less the stall. Behind
+the stalls of a lost partner or a partner more than 3,600 cycles late
+there are no stalls while n >= 12, so no record within the bound is
+dropped after back-pressure of any length while such a slice is outside
+the bound. The one stall of a site falling silent near the bound, and
+the stalls of a partner 3,517 to 3,600 cycles late, can exceed the spare
+of a pair in stream time whose partner stream they delay, so pairs of
+other slices can be lost behind them. The runs of section 22.9 measured
+those stalls and counted the pairs lost.
+
+22.7 Resets and several slices past the bound
+---------------------------------------------
+
+The stream, held and drain registers are slice registers on rst. A core
+reset clears every stream and slot, so the first record of each stream
+after it seeds the stream. A link reset of any length and a control reset
+do not reach the slices. While the link is in reset no record arrives and
+every stream stands still, and the records leave at the age of release
+2.1. A stream that stands
+still for 3,584 unheld cycles is no longer valid and is seeded by its next
+record, so a link reset of 0.4 ms, after which the sources resume about
+382 RB times behind the old position, loses no pair of the new traffic
+(review finding G3). After a short link reset the sources resume close to
+the old position and the streams go on from there. Every source stopped
+and restarted is the same case. A carrier unmapped from a slice stands
+still in that slice's streams (review finding G4), its records leave at
+the age of release 2.1, and a carrier mapped again after 3,584 unheld
+cycles or more seeds a new stream.
+
+With several slices past the bound the stalls of section 21.6 delay a
+slice's records and its streams alike, since a stream moves only with its
+own records, and records that no hold or drain has touched age as in
+release 2.1, so the figures of section 21.6 hold.
+
+22.8 Comparison with release 2.1
+--------------------------------
+
+The behaviour of both releases is compared in the following table for a
+slice in column c.
+
+=========================================  ================================  ===========================================
+Case                                       Release 2.1                       Release 2.2
+=========================================  ================================  ===========================================
+every slice within the bound, no record    held, no drop                     the same; a pair at the bound keeps 73
+leaving by age, any back-pressure                                            spare cycles, and a pair in stream time
+                                                                             keeps 27 cycles for stalls between its
+                                                                             partner site's records at the largest
+                                                                             carrier move
+records that leave by age after a silent   stalls up to H + 2c - 38 and      no stall while 12 or more records per RB
+site, a lost partner or a partner past     1,518 + 2c cycles; in-bound       time pass the decode, but for one stall per
+the bound, egress stopped for H cycles     pairs of other slices lost; lag   carrier of a site that falls silent near
+at any time in their life                  repaid at 39 - 2c to 70 - 2c      the bound; partners 3,517 to 3,600 cycles
+                                           cycles per 16 RB times            late wait until their stream is overdue;
+                                                                             lag repaid at the engines' 43 cycles per
+                                                                             RB time less those stalls
+records stranded by a map change or a      as the row above                  unchanged from release 2.1
+control reset, H > 0
+one slice past the bound, silent site,     section 21                        the same figures
+map change, each reset, H = 0
+several slices past the bound              section 21.6                      the same
+=========================================  ================================  ===========================================
+
+22.9 Testbench figures
+----------------------
+
+Release 2.2 runs every run of release 2.1 on the 2.2 sources: the twelve
+sign-off runs, the credit wrapper and the hold-rule wrapper. The 2.2
+testbench reads VERSION 0x00020002. The part of run drops in which a site
+sends 48 records of one carrier back to back with its partner site silent
+passes on 2.2 because such records age as in release 2.1 (no hold and no
+drain), and run silent_burst checks the same burst with its own figures.
+The runs of release 2.2 stand in the 2.2 testbench and run in a wrapper
+of their own around the hold-rule and credit checks
+(tests/dual-age/irc_tb_age.sv, make dual-age-bench-age). Every run checks
+every result, that no record within the bound is dropped, and that
+records and results keep flowing. The runs are listed in the following
+table.
+
+===============  ====  ================================================================
+Run              Seed  Stimulus
+===============  ====  ================================================================
+stop_age_22      31-   egress stops of 200, 1,000, 3,000 and 20,000 cycles early, midway
+                 35    and late in the life of records that leave by age, one part per
+                       cause: a silent site (silent), a partner 3,600 cycles late (past),
+                       records stranded by a map write (remap) or by a control reset
+                       (ctl), partners lost in a link reset (link); pairs of other
+                       slices at and near the bound
+rotating_order   36    the 16 carriers of each site in a rotating order, each carrier's
+                       place moving by 32 cycles over 16 RB times, every carrier at the
+                       bound
+silent_drain     37    a slice of each column with a silent site through a stop of
+                       3,000 cycles and its drain
+restart          38    link resets of 0.4 ms and of a few cycles in mid-traffic, a core
+                       reset, and a carrier unmapped and mapped again, each followed by
+                       traffic at the bound
+all_stop         39    every source stopped for a long and a short time, then restarted
+silent_burst     40    48 site A records of one carrier back to back with site B silent
+===============  ====  ================================================================
+
+The figures of make dual-age-bench-age on the 2.2 RTL (run R23) are
+given in the following table, c being the column of the stalled slice and
+n the records per RB time.
+
+===================  ==============================================  ============================  ===================
+Run                  Figure                                          Measured                      Limit
+===================  ==============================================  ============================  ===================
+stop_age_22 silent   stalls without hold in the drain                none                          none (n >= 12)
+stop_age_22 silent   one stall per carrier as the site falls silent  up to 122 cycles              363 + 2c - 4n
+stop_age_22 silent   lag repaid, cycles per RB time                  43.1 to 45.7                  43 less stalls
+stop_age_22 past     longest stall in the drain                      140 cycles                    363 + 2c - 4n
+stop_age_22 past     lag repaid                                      8.9 to 25.9 cycles per RB     repaid by the end
+                                                                     time; not repaid in 7 of 12   of the part
+                                                                     parts
+stop_age_22 remap    longest stall in the drain                      105 cycles                    1,518 + 2c
+stop_age_22 ctl      stalls at H = 0, carrier 11 replacing 15        44 to 73 cycles               none
+stop_age_22 link     stalls of the slice that lost partners          none                          none
+every run            records within the bound dropped                0 of 240,704 pairs            0
+rotating_order       records within the bound dropped                0 of 1,024                    0
+silent_drain         one stall per carrier, columns 0 to 3           105 to 121 cycles             363 + 2c - 4n
+silent_drain         stalls without hold in the rest of the drain    none                          none
+restart, all_stop    pairs of the new traffic lost; stalls           0; none                       0; none
+silent_burst         records dropped by age, hold                    48, none                      48, none
+===================  ==============================================  ============================  ===================
+
+Two runs fail and stay as listed misses. In stop_age_22 past the decode
+waits in every RB time of the drain for a partner 3,600 cycles late,
+which counts as due, so the lag of the longer stops is not repaid by the
+end of the part. Release 2.1 gives the same figures there. In
+stop_age_22 ctl the control reset puts carrier 11 back in the place of
+carrier 15, 113 cycles earlier in its RB time, so its records need the
+stranded records' credits earlier than the age limit returns them, with
+no hold at all. Release 2.1 stalls the same way, and neither release's
+figures account for the place of a replacing carrier.
+
+Each check was seen to fail on a bad input (make
+dual-age-bench-age-selftest): each stall limit cut below its tightest
+measured figure, the lag repayment limit raised, the once-per-carrier
+limit cut, the window of an age drop cut, the congestion mark forced low,
+an extra credit owed, and the expected drop and loss counts changed. The
+runs silent and silent_drain on the release 2.1 design fail with unheld
+stalls of up to 1,075 and 578 cycles, which is review finding D5 (make
+dual-age-bench-age-on-2.1). The four checks of the release 2.1 hold-rule
+bench that section 21.9 lists as never seen to fail were seen to fail on
+patched copies of the 2.1 design, with the bench as released (make
+hold-rule-probes): the column partner's stall limit and the check that
+no stall falls outside the pushed slice and its partner with the decode
+booking slice 4's credits to slice 0, the stranded records' stall limit
+with an age limit 64 cycles longer, and the drop counts of silent and
+stranded records with site A age drops counted as order drops. The first
+two also fail the credit wrapper's own check on the same run.
