@@ -504,6 +504,114 @@ def module_of(name):
     return name.split(".")[0]
 
 
+def register_names(netlist, cells):
+    return {name for name, (master, pins) in netlist.instances.items()
+            if cells.get(base_name(master), {}).get("kind") == "flop"}
+
+
+def pair_renamed(netlist, routed, cells):
+    """Give a register of the new netlist the routed one's name where only
+    the suffix of its mapped cell differs ($_DFF_P_ against $_SDFF_PP0_),
+    one to one. Returns the pairs."""
+    def key(name):
+        return re.sub(r"\$_\w+_$", "", name)
+    new, old = register_names(netlist, cells), register_names(routed, cells)
+    unpaired_new, unpaired_old = defaultdict(list), defaultdict(list)
+    for name in new - old:
+        unpaired_new[key(name)].append(name)
+    for name in old - new:
+        unpaired_old[key(name)].append(name)
+    pairs = []
+    for base, names in sorted(unpaired_new.items()):
+        if len(names) == 1 and len(unpaired_old.get(base, [])) == 1:
+            pairs.append((names[0], unpaired_old[base][0]))
+    for name, routed_name in pairs:
+        netlist.instances[routed_name] = netlist.instances.pop(name)
+    return pairs
+
+
+def pass_cell(cell):
+    return cell["kind"] == "logic" and len(cell["inputs"]) == 1 and len(cell["outputs"]) == 1 and \
+        next(iter(cell["outputs"].values())) in (cell["inputs"][0], "!" + cell["inputs"][0])
+
+
+def close_chains(netlist, signatures, lost, removed, rewire, failures):
+    """Scan inputs that read a lost register, with the net that each takes.
+
+    The sweep before has taken the clock buffers that drove lost registers
+    alone, and the logic that only they read.
+
+    A lost register's output may be read only by swept cells, by scan
+    inputs, and by buffers and inverters that lead to scan inputs alone;
+    those are swept too. Each scan input then takes the lost register's own
+    scan input net, followed back over further lost registers.
+    """
+    swept = set(removed)
+    readers = defaultdict(list)
+    for name, (master, pins) in netlist.instances.items():
+        cell = signatures.cells.get(base_name(master))
+        if cell is None or name in swept:
+            continue
+        for pin in cell["inputs"]:
+            if pins.get(pin) and not (name in rewire and pin == "D"):
+                readers[signatures.resolve(pins[pin][0])].append((name, pin))
+    ports = set(signatures.resolve(port) for port in netlist.outputs)
+
+    def output_net(name):
+        master, pins = netlist.instances[name]
+        outputs = [pin for pin in signatures.cells[base_name(master)]["outputs"] if pins.get(pin)]
+        return signatures.resolve(pins[outputs[0]][0]) if outputs else None
+
+    # the scan inputs behind a net, and the buffers on the way to them
+    def scan_readers(net, owner):
+        inputs, cells = [], []
+        if net in ports:
+            failures.append("lost register %s ends a scan chain at a port" % owner)
+        for name, pin in readers[net]:
+            if name in lost:
+                continue
+            master = netlist.instances[name][0]
+            cell = signatures.cells[base_name(master)]
+            if pin == "SI" and cell["kind"] == "flop":
+                inputs.append(name)
+            elif pass_cell(cell):
+                more_inputs, more_cells = scan_readers(output_net(name), owner)
+                inputs.extend(more_inputs)
+                cells.extend([name] + more_cells)
+            else:
+                failures.append("lost register %s is still read by %s/%s" % (owner, name, pin))
+        return inputs, cells
+
+    successors = {}
+    buffers = set()
+    for name in sorted(lost):
+        net = output_net(name)
+        inputs, cells = scan_readers(net, name) if net else ([], [])
+        successors[name] = inputs
+        buffers.update(cells)
+
+    def source(net):
+        while True:
+            driver = signatures.driver.get(net)
+            if driver is None or driver[0] != "cell":
+                return net
+            if driver[1] in lost:
+                net = signatures.resolve(netlist.instances[driver[1]][1]["SI"][0])
+            elif driver[1] in buffers:
+                pins = netlist.instances[driver[1]][1]
+                net = signatures.resolve(pins[signatures.cells[base_name(netlist.instances[driver[1]][0])]["inputs"][0]][0])
+            else:
+                return net
+
+    scan = []
+    for name in sorted(lost):
+        net = source(signatures.resolve(netlist.instances[name][1]["SI"][0]))
+        for successor in successors[name]:
+            scan.append((successor, net))
+    removed.extend(sorted(buffers))
+    return scan
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
@@ -517,6 +625,8 @@ def main():
     parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_R")
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_R")
     parser.add_argument("--prefix", default="eco11_")
+    parser.add_argument("--lost", action="store_true", help="registers of the allowed instances may be lost;"
+                        " they are swept with the cells that only they read, and their scan chains closed")
     parser.add_argument("--out", required=True, help="patch as JSON")
     parser.add_argument("--report", required=True)
     parser.add_argument("--tcl", help="the patch as Tcl lists, for the layout tool")
@@ -534,6 +644,7 @@ def main():
         blocks[master] = read_block_ports(path)
 
     netlists = {label: Netlist(getattr(arguments, label), blocks) for label in ("routed", "synth", "reference")}
+    renamed = {label: pair_renamed(netlists[label], netlists["routed"], cells) for label in ("synth", "reference")}
     seeds = {}
     signatures = {label: Signatures(netlist, cells, blocks, seeds) for label, netlist in netlists.items()}
     lines = []
@@ -585,6 +696,11 @@ def main():
             failures.append("the routed netlist differs from the released RTL's in %d %s (%s)"
                             % (len(items), kind, ", ".join(items[:4])))
 
+    for label, pairs in renamed.items():
+        if pairs:
+            lines.append("%s: %d registers pair by name without the mapped cell's suffix: %s" % (
+                label, len(pairs), ", ".join("%s as %s" % pair for pair in pairs[:4])))
+
     found = difference("routed", "synth", "changed")
     for kind in ("outputs", "block_inputs"):
         if found[kind]:
@@ -594,7 +710,7 @@ def main():
         if outside:
             failures.append("%d %s registers outside %s: %s"
                             % (len(outside), kind, " ".join(arguments.allowed), ", ".join(outside[:6])))
-    if found["removed"]:
+    if found["removed"] and not arguments.lost:
         failures.append("registers lost: %s" % ", ".join(found["removed"][:6]))
 
     routed, changed = signatures["routed"], signatures["synth"]
@@ -666,13 +782,24 @@ def main():
         patch_cells[name] = entry
         if cell["kind"] == "flop":
             entry["master"] = arguments.scan_flop
-            entry["clock"] = changed.resolve(pins["CLK"][0])
+        # The layout tool hangs a new register or clock gate on the clock's
+        # tree. A gate that both netlists hold is named by the routed output
+        # net, and a new gate comes with the patch.
+        if cell["kind"] in ("flop", "clock_gate"):
+            clock = changed.resolve(pins["CLK"][0])
+            gate = changed.driver.get(clock)
+            if gate and gate[0] == "cell" and gate[1] in kept:
+                clock = routed.resolve(netlists["routed"].instances[gate[1]][1][gate[2]][0])
+            elif gate and gate[0] == "cell":
+                add_cell(gate[1])
+                clock = new_nets.setdefault(clock, arguments.prefix + "net%d" % len(new_nets))
+            entry["clock"] = clock
         for pin in cell["outputs"]:
             if pin in pins and pins[pin]:
                 net = changed.resolve(pins[pin][0])
                 entry["pins"][pin] = {"new": new_nets.setdefault(net, arguments.prefix + "net%d" % len(new_nets))}
         for pin in cell["inputs"]:
-            if cell["kind"] == "flop" and pin == "CLK":
+            if cell["kind"] in ("flop", "clock_gate") and pin == "CLK":
                 continue
             bits = pins.get(pin)
             entry["pins"][pin] = reference(bits[0]) if bits else {"const": 0}
@@ -687,6 +814,7 @@ def main():
 
     # Cells of the routed netlist that read nothing once the changed
     # registers take their new inputs
+    lost = set(found["removed"]) if arguments.lost and not failures else set()
     loads = defaultdict(int)
     for name, (master, pins) in netlists["routed"].instances.items():
         if master in blocks:
@@ -699,6 +827,8 @@ def main():
         if cell is None:
             continue
         for pin in cell["inputs"]:
+            if name in lost and pin != "SI":
+                continue
             if pins.get(pin) and not (name in rewire and pin == "D"):
                 loads[routed.resolve(pins[pin][0])] += 1
     for port in netlists["routed"].outputs:
@@ -714,6 +844,11 @@ def main():
             loads[routed.resolve(reference_net["old"])] += 1
     removed = []
     pending = [routed.resolve(routed.registers[name][1]["D"][0]) for name in rewire]
+    for name in sorted(lost):
+        master, pins = routed.registers[name]
+        for pin in routed.cells[base_name(master)]["inputs"]:
+            if pin != "SI" and pins.get(pin):
+                pending.append(routed.resolve(pins[pin][0]))
     while pending:
         net = pending.pop()
         source = routed.driver.get(net)
@@ -733,6 +868,8 @@ def main():
                 loads[input_net] -= 1
                 if loads[input_net] == 0:
                     pending.append(input_net)
+    scan = close_chains(netlists["routed"], routed, lost, removed, rewire, failures) if lost else []
+    removed.extend(sorted(lost))
     outside = [name for name in removed if not name.startswith("_")]
     lines.append("swept: %d cells of the routed netlist read nothing after the change" % len(removed))
 
@@ -744,6 +881,7 @@ def main():
         "cells": [dict(patch_cells[name], name=names[name], source=name) for name in sorted(patch_cells)],
         "rewire": [{"instance": register, "pin": "D", "net": net} for register, net in sorted(rewire.items())],
         "remove": sorted(removed),
+        "scan": [{"instance": name, "pin": "SI", "net": net} for name, net in scan],
         "difference": found,
     }
     with open(arguments.out, "w") as handle:
@@ -765,6 +903,9 @@ def main():
             handle.write("}\n")
             handle.write("set patch_rewire {\n%s}\n" % "".join(
                 "  {{%s} D %s}\n" % (register, net_text(net)) for register, net in sorted(rewire.items())))
+            if arguments.lost:
+                handle.write("set patch_scan {\n%s}\n" % "".join(
+                    "  {{%s} SI {old {%s}}}\n" % (name, net) for name, net in scan))
 
     if arguments.frozen:
         with open(arguments.frozen, "w") as handle:
@@ -791,6 +932,8 @@ def main():
                  % (len(patch_cells), sum(entry["register"] for entry in patch_cells.values()),
                     len(new_nets), len(rewire), len(set(reused.values()))))
     lines.append("  " + " ".join("%s:%d" % pair for pair in sorted(masters.items())))
+    if arguments.lost:
+        lines.append("lost: %d registers, %d scan inputs closed over them" % (len(lost), len(scan)))
     for failure in failures:
         lines.append("FAIL " + failure)
     lines.append("eco difference: %s" % ("FAIL" if failures else "PASS"))
