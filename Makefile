@@ -333,21 +333,41 @@ bump-sources: $(BUILD)/irc_top/final/bumps.toml
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Every step runs, also after a failure, and the count closes the log.
-CI_STEPS := quick-top quick-slice eco-check-patch eco-quick dual-check-patch dual-quick dual-bench-ports dual-bench-credits dual-bench-past-bound-selftest \
-            dual-eco-check-patch dual-eco-quick dual-eco-bench-hold-rule-ci unit bench-ports synth flow-ci equiv-placed-slice early-slice \
-            early-top check-withdrawn check-withdrawn-selftest
+# Every step runs, also after a failure, and the count closes the log. The
+# releases from 2.0 on build their sources from one another, so their steps
+# share one lane; the 1.x steps and the flow run in a lane of their own
+# beside it, which keeps the run near 20 minutes.
+CI_LANE_BASE := quick-top quick-slice eco-check-patch eco-quick unit bench-ports synth flow-ci equiv-placed-slice early-slice \
+                early-top check-withdrawn check-withdrawn-selftest
+CI_LANE_DUAL := dual-check-patch dual-quick dual-bench-ports dual-bench-credits dual-bench-past-bound-selftest \
+                dual-eco-check-patch dual-eco-quick dual-eco-bench-hold-rule-ci dual-age-check-patch dual-age-quick \
+                dual-age-bench-age-ci hold-rule-probes
+CI_STEPS     := $(CI_LANE_BASE) $(CI_LANE_DUAL)
+CI_LOGS      := $(BUILD)/ci
+
+# $(call ci_lane,STEPS,LOG): the steps one after another into LOG, each
+# closed by its result and wall time
+define ci_lane
+	for step in $(1); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "=== $$step passed after $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "=== $$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done > $(2) 2>&1
+endef
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@{ $(call ci_lane,$(CI_LANE_BASE),$(CI_LOGS)/base.log); } & base=$$!; \
+	{ $(call ci_lane,$(CI_LANE_DUAL),$(CI_LOGS)/dual.log); } & dual=$$!; \
+	wait $$base; wait $$dual; \
+	cat $(CI_LOGS)/base.log $(CI_LOGS)/dual.log; \
+	passed=$$(grep -c '^=== .* passed after' $(CI_LOGS)/base.log $(CI_LOGS)/dual.log | awk -F: '{n += $$2} END {print n}'); \
+	failed=$$(grep -c '^=== .* FAILED after' $(CI_LOGS)/base.log $(CI_LOGS)/dual.log | awk -F: '{n += $$2} END {print n}'); \
+	total=$$(echo $(CI_STEPS) | wc -w); \
+	if [ $$((passed + failed)) -ne $$total ]; then failed=$$((total - passed)); fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -372,11 +392,16 @@ TOP_RUN      ?= $(SIGNOFF_RUNS)/irc_top
 SLICE_FINAL_NETLIST := $(call eco_results,irc_slice)/6_final.v
 TOP_FINAL_NETLIST   := $(call eco_results,irc_top)/6_final.v
 
-# Layout to GDS, the sign-off runs, then every check, each run after a failure.
+# Every release to GDS, the earlier layouts against releases/manifest.sha256,
+# the 2.2 sign-off runs, then every release's own checks, each run after a
+# failure. The earlier configurations keep the verdicts of their release
+# runs. Their checks of targets and flat timing read those runs, so they run
+# in make signoff-all-configurations, which signs off all nine.
 SIGNOFF_BUILD := synth-slice irc_slice-def irc_slice-final irc_slice-views synth-top irc_top-def irc_top-final irc_top-bumps \
-                 bump-sources eco-final dual-build dual-eco-layout
-SIGNOFF_STEPS := signoff-runs signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch \
-                 dual-check-patch dual-own dual-eco-check-patch dual-eco-own-all
+                 bump-sources eco-final dual-build dual-eco-layout dual-age-layout
+SIGNOFF_STEPS  = release-manifest-check signoff-runs-dual-age $(EARLIER_OWN_STEPS) dual-age-check-patch dual-age-own-all
+ALL_OWN_STEPS := signoff-own signoff-scripts eco-clocks check-withdrawn-layout check-floorplan eco-check-patch \
+                 dual-check-patch dual-own dual-eco-check-patch dual-eco-own-all dual-age-check-patch dual-age-own-all
 OWN_STEPS     := check-targets xcheck scan-slice scan-top scan-eco eco-diff-selftest flat-timing
 
 define run_steps
@@ -394,8 +419,9 @@ define run_steps
 endef
 
 signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
-	$(call run_steps,$(SIGNOFF_STEPS))
+	@start=$$(date +%s); $(MAKE) --no-print-directory $(SIGNOFF_BUILD); status=$$?; \
+	echo "=== layouts exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+	$(call run_timed_steps,$(SIGNOFF_STEPS))
 
 signoff-own:
 	$(call run_steps,$(OWN_STEPS))
@@ -688,3 +714,8 @@ include dual/dual.mk
 
 include eco/release-2.1.mk
 include eco/layout-2.1.mk
+include eco/release-2.2.mk
+include eco/layout-2.2.mk
+include eco/age-runs-2.2.mk
+include eco/hold-rule-probes.mk
+include releases/releases.mk
