@@ -394,7 +394,7 @@ J13   The testbench found, on the fourth draft, that a  serious    A record in s
       partner site that falls silent right after a                 waits until the partner's stream has stood 320    +test=silent_drain.
       record near the bound makes the next record's                unheld cycles. No in-bound pair was lost in the
       partner look due, and that in a drain one site's             runs after it; the silent-site case keeps one
-      stream can run ahead of the other's, so that an              stall per carrier of at most 363 + 2c - 4n
+      stream can run ahead of the other's, so that an              stall per carrier of at most 364 + 2c - 4n
       in-bound partner came 153 cycles after its                   cycles (section 22.6).
       stream's record at p + 15 and the pair was
       dropped (four pairs in the stops of 20,000

@@ -850,3 +850,64 @@ both levels read back within 0.001 ps of the ECO database (the top's
 port paths at FF). The top's worst hold in the layout tool's timer is
 +0.121 ps at FF, on the path from egr_ready to the egress output
 registers that release 2.0 has too.
+
+
+14 Release 2.2
+==============
+
+14.1 Change
+-----------
+
+Release 2.2 changes the age of a record in the slice's aligner once egress
+back-pressure has held the ingress within the record's life (Farmington-IRC
+Specification, section 22). Such a record then ages by the positions of
+its own carrier's later records at its site, and a record whose partner
+is not due leaves as soon as its stream reaches the end of its life. A
+record that arrives outside a drain and that no hold touches ages as in
+release 2.1. It is a functional ECO on the routed release 2.1 databases:
+the ports, pins, pin layers, outlines, blockages, supply grid, bumps,
+clocks, modes and test protocol of release 2.1 stand, and so do sections
+12.2 to 12.5. The changes that the chip sees are given in the following
+table.
+
+=========================  ===========================  ===========================
+Item                       Release 2.1                  Release 2.2
+=========================  ===========================  ===========================
+VERSION                    0x00020001                   0x00020002
+age of a record after a    unheld cycles since its      the positions of its
+hold or in a drain         arrival                      stream, with release 2.1's
+                                                        age as a backstop
+=========================  ===========================  ===========================
+
+14.2 Behaviour after back-pressure
+----------------------------------
+
+Within the 4 us bound, and at the mission rate with no hold, the two
+releases behave the same. The cases that differ are given in the
+Farmington-IRC Interface Specification, section 7.7, and in short:
+
+- After an egress stop of any length, a slice whose partner site is
+  silent, whose partners were lost in a link reset or whose partners are
+  more than 3,600 cycles late no longer stalls the ingress without hold
+  while 13 or more records per RB time pass the decode. The exception is
+  one stall per carrier, of at most 364 + 2c - 4n cycles, when a partner
+  site falls silent near the bound. The lag after a stop is repaid at the
+  43 cycles per RB time that the LDL engines have to spare.
+- A partner 3,517 to 3,600 cycles late is waited for until its stream has
+  stood for 320 cycles, so such a slice stalls the ingress in the drain.
+- Records stranded by a carrier-map change or a control reset behave as in
+  release 2.1: a stop within their life delays their age drops, and the
+  ingress then stalls without hold until its lag is paid back.
+- The sources must keep each carrier's place within its RB time at a site
+  within 32 cycles over 16 RB times, and a record of a site that starts
+  3,376 cycles or more behind the other can be lost when a hold or a drain
+  falls within its life.
+
+14.3 Hand-off views
+-------------------
+
+make dual-age-handoff-all writes the views of both 2.2 levels, with the
+files of section 2, into build/handoff/dual-age/irc_slice/ and
+build/handoff/dual-age/irc_top/, from the ECO databases and the sign-off
+runs irc_slice-dual-age and irc_top-dual-age, and reads every mode and
+corner back alone.

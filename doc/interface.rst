@@ -526,8 +526,8 @@ Case                                       Release 2.2
 =========================================  ===============================================================
 egress stopped for any time, every slice   held through the stop and the drain, no record dropped
 within the bound
-silent site, partner more than 3,600       no stall without hold while n >= 12, but one stall per
-cycles late, link reset, H > 0             carrier of at most 363 + 2c - 4n cycles when a site falls
+silent site, partner more than 3,600       no stall without hold while n >= 13, but one stall per
+cycles late, link reset, H > 0             carrier of at most 364 + 2c - 4n cycles when a site falls
                                            silent near the bound; the lag is repaid at the 43 cycles per
                                            RB time that the LDL engines have to spare
 partner 3,517 to 3,600 cycles late, H > 0  the record waits until its partner's stream has stood for 320

@@ -1950,7 +1950,7 @@ applied to a copy of the release 2.1 sources.
 Unit               Change
 =================  ===================================================================
 irc_aligner        a stream register set per carrier and site, a held flag per slot,
-                   a drain state, and the age rule of section 22.3 in a four-cycle
+                   a drain state, and the age rule of section 22.3 in a five-cycle
                    age check
 register file      VERSION reads 0x00020002
 testbench          VERSION, and the runs of section 22.9
@@ -2048,9 +2048,9 @@ carrier has a head at the other site is paired or dropped by the order
 rule.
 
 The sweep of section 9.3 is kept: one slot per site per cycle, so every
-slot is checked once in 32 cycles, now over four cycles: the slot is
-read, its position is formed, its carrier's streams are read and compared
-with it, and the rule is applied in the next cycle. A second sweep checks one stream per site per
+slot is checked once in 32 cycles, now over five cycles: the slot is
+read, its position is formed, its carrier's streams are read, then
+compared with it, and the rule is applied in the next cycle. A second sweep checks one stream per site per
 cycle and clears valid once w exceeds 3,584, the age limit plus two passes
 of the slot sweep, so every record of a stream has been found expired
 before its stream is taken again. Positions wrap at 1,911 as in the order
@@ -2060,8 +2060,8 @@ rule of section 9.2, and every difference of positions is taken modulo
 22.4 Timing of an age drop
 --------------------------
 
-A condition that first holds in cycle X is found at most 32 cycles later,
-in cycle E, since the streams are read one cycle before the rule is
+A condition that first holds in cycle X is found at most 33 cycles later,
+in cycle E, since the streams are read two cycles before the rule is
 applied. The head is selected at E + 1 and dropped at E + 4, and its
 credit is counted at the end of E + 4, leaves the slice on cred_free at E
 + 6, reaches the header decode at E + 7 + c and can be used at E + 8 + c,
@@ -2071,10 +2071,10 @@ condition is w > F can therefore use its credit at most
 
 .. math::
 
-   2 + c + (F + 1) + 32 + 8 + c = F + 43 + 2c
+   2 + c + (F + 1) + 33 + 8 + c = F + 44 + 2c
 
 cycles after the decode cycle of the stream's record at p + 15, and a
-drop that waits for no fraction at most 42 + 2c cycles after it. The
+drop that waits for no fraction at most 43 + 2c cycles after it. The
 record that needs the slot is the stream's record at p + 16, decoded one
 interval I after p + 15. The decode needs four unheld cycles for each
 record between the two, so I is at least 124 unheld cycles while 32
@@ -2083,15 +2083,15 @@ stalls on the record without hold for
 
 .. math::
 
-   S = F + 43 + 2c - I
+   S = F + 44 + 2c - I
 
 cycles where that is positive. At the mission rate (I = 225.05) F = 144
-gives a credit 38 - 2c cycles early, as in release 2.1. A record in stream
-time whose partner is not due waits for no fraction, so S = 42 + 2c - I,
-which is not positive while at least 12 records per RB time pass the
+gives a credit 37 - 2c cycles early, as in release 2.1. A record in stream
+time whose partner is not due waits for no fraction, so S = 43 + 2c - I,
+which is not positive while at least 13 records per RB time pass the
 decode. A record in stream time whose partner is due but does not come
 waits until the partner's stream has stood for 320 unheld cycles, that
-is F = 320 - (w' - w), so S = 363 + 2c - (w' - w) - I. This happens once
+is F = 320 - (w' - w), so S = 364 + 2c - (w' - w) - I. This happens once
 per carrier when a partner site that is near the bound falls silent, and
 for every record of a partner 3,517 to 3,600 cycles late.
 
@@ -2148,13 +2148,13 @@ the worst phase of the slot sweep.
 =============================  =====================  ==================================================
 Cause                          H = 0                  H > 0, stop of any length
 =============================  =====================  ==================================================
-silent partner site            none                   none while n >= 12, else at most 42 + 2c - 4n;
+silent partner site            none                   none while n >= 13, else at most 43 + 2c - 4n;
                                                       once per carrier, when the site falls silent
                                                       within 320 cycles of the bound, at most
-                                                      363 + 2c - 4n
+                                                      364 + 2c - 4n
 partner past the bound, D      as release 2.1         the same as a silent site
 above 3,600 cycles             (section 21.4)
-partner past the bound, D      as release 2.1: at     at most 363 + 2c - 4n cycles per RB time during
+partner past the bound, D      as release 2.1: at     at most 364 + 2c - 4n cycles per RB time during
 from 3,517 to 3,600 cycles     most 38 + 2c per RB    the drain, less the partner's lead, unless the
                                time                   pair forms first
 link reset in mid-traffic,     none                   the same as a silent site
@@ -2204,7 +2204,7 @@ these cases.
 A stall delays the records behind it. A pair of another slice whose
 partner it delays keeps its spare of section 22.5 less the stall. Behind
 the stalls of a lost partner or a partner more than 3,600 cycles late
-there are no stalls while n >= 12, so no record within the bound is
+there are no stalls while n >= 13, so no record within the bound is
 dropped after back-pressure of any length while such a slice is outside
 the bound. The one stall of a site falling silent near the bound, and
 the stalls of a partner 3,517 to 3,600 cycles late, can exceed the spare
@@ -2308,10 +2308,10 @@ n the records per RB time.
 ===================  ==============================================  ============================  ===================
 Run                  Figure                                          Measured                      Limit
 ===================  ==============================================  ============================  ===================
-stop_age_22 silent   stalls without hold in the drain                none                          none (n >= 12)
-stop_age_22 silent   one stall per carrier as the site falls silent  up to 122 cycles              363 + 2c - 4n
+stop_age_22 silent   stalls without hold in the drain                none                          none (n >= 13)
+stop_age_22 silent   one stall per carrier as the site falls silent  up to 122 cycles              364 + 2c - 4n
 stop_age_22 silent   lag repaid, cycles per RB time                  43.1 to 45.7                  43 less stalls
-stop_age_22 past     longest stall in the drain                      140 cycles                    363 + 2c - 4n
+stop_age_22 past     longest stall in the drain                      140 cycles                    364 + 2c - 4n
 stop_age_22 past     lag repaid                                      8.9 to 25.9 cycles per RB     repaid by the end
                                                                      time; not repaid in 7 of 12   of the part
                                                                      parts
@@ -2320,7 +2320,7 @@ stop_age_22 ctl      stalls at H = 0, carrier 11 replacing 15        44 to 73 cy
 stop_age_22 link     stalls of the slice that lost partners          none                          none
 every run            records within the bound dropped                0 of 240,704 pairs            0
 rotating_order       records within the bound dropped                0 of 1,024                    0
-silent_drain         one stall per carrier, columns 0 to 3           105 to 121 cycles             363 + 2c - 4n
+silent_drain         one stall per carrier, columns 0 to 3           105 to 121 cycles             364 + 2c - 4n
 silent_drain         stalls without hold in the rest of the drain    none                          none
 restart, all_stop    pairs of the new traffic lost; stalls           0; none                       0; none
 silent_burst         records dropped by age, hold                    48, none                      48, none

@@ -45,6 +45,7 @@ r21_eco_2_1.rst                    irc_slice    ECO sign-off   +35.6      0     
 r21_eco_2_1.rst                    irc_top      ECO sign-off   +28.8      0       +2.8     n/a       0    6,964
 r22_release_2_1.rst                irc_slice    release        +35.6      0       +8.1     0         0    7,989
 r22_release_2_1.rst                irc_top      release        +28.8      0       +2.8     n/a       0    6,964
+r23_age_2_2.rst                    irc_slice    ECO routed     -14.6 (4)  n/a     -38.4    n/a       n/a  n/a
 =================================  ===========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;
@@ -56,3 +57,6 @@ and 36.0 ps with the output budgets taken as sign-off takes them.
 (3) Release 2.0 (NUM_CMUL = 2) from R12 on, ideal clocks and wires by
 fan-out before any repair; the synthesis estimate met the clock with 6 ps
 to spare. R13's top misses only scan_out ports under ideal clocks.
+
+(4) Release 2.2's slice ECO, the layout tool's estimate after routing;
+no sign-off run.
