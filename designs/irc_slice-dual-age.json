@@ -70,10 +70,7 @@
       "+test=backpressure +seed=9",
       "+test=config +seed=10",
       "+test=stall_counters +seed=11",
-      "+test=two_carriers +seed=12",
-      "+test=silent_drain +seed=37 +drain_column=3",
-      "+test=rotating_order +seed=36",
-      "+test=silent_burst +seed=40"
+      "+test=two_carriers +seed=12"
     ],
     "instance": "dut.u_slice0"
   },

@@ -76,9 +76,10 @@ load_ff = 10
 # Benches of the mutant draw
 # ----------------------------------------------------------------------------
 
-# The sign-off bench reads only the top's ports. Slice mutant 9 shows at
-# the slice's credit port, which the port wrapper checks, so its runs count
-# in the draw, though not at a release. The hold-rule wrapper forces the
+# The sign-off bench reads only the top's ports and may hold twelve runs.
+# Slice mutant 9 shows at the slice's credit port, which the port wrapper
+# checks, so its runs count in the draw, though not at a release, and so do
+# three runs of release 2.2 that reach the aligner's new age rule. The hold-rule wrapper forces the
 # slice's internal congested net, which the mutant model of the RTL does
 # not hold, so the steps that catch mutant 100 run in a wrapper of their
 # own that reads only the slices' bcast_hold ports.
@@ -107,7 +108,9 @@ files    = ["build/dual-age/src/rtl/common/irc_reset_sync.sv",
 plusargs = ["+test=workload +seed=1", "+test=latency +seed=2", "+test=resets +seed=3 +verilator+rand+reset+2",
             "+test=egress +seed=4", "+test=skew +seed=5", "+test=drops +seed=6", "+test=remap +seed=7",
             "+test=events +seed=8", "+test=backpressure +seed=9", "+test=config +seed=10",
-            "+test=stall_counters +seed=11", "+test=two_carriers +seed=12"]
+            "+test=stall_counters +seed=11", "+test=two_carriers +seed=12",
+            "+test=silent_drain +seed=37 +drain_column=3", "+test=rotating_order +seed=36",
+            "+test=silent_burst +seed=40"]
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
