@@ -11,7 +11,7 @@ concrete case, checked against the plan and the kit, and the plan was
 corrected before the RTL was written. A second review of the corrected
 plan found five further cases, and a review of the release 2.0 plan three
 more. The release 2.1 rule was reviewed twice from its specification
-section alone (section 5), and the release 2.2 rule twice (section 6).
+section alone (section 5), and the release 2.2 rule three times (section 6).
 This document keeps the result.
 Each finding names the testbench run or sign-off check that covers it.
 The testbench runs are named by their plusargs (+test=NAME).
@@ -258,12 +258,11 @@ F6    Wording: the top's change and the cycles in       editorial  Corrected.   
 Release 2.2 changes the age of records in the aligner (specification,
 section 22). The plan's first form of the rule failed its own review in
 G1 to G4. The specification section was then reviewed from the
-requirements and the section alone, and its findings are H1 to H11; the
-revised section was reviewed the same way, and its findings are J1 to
-J12. H12, H13 and J13 were found by the testbench on drafts of the RTL.
-The rows of release 2.1 that the change closes or leaves open (D5, E1,
-F1 and F2) are given again with their state in 2.2. The rows are listed
-in the following table.
+requirements and the section alone three times: its findings are H1 to
+H11, J1 to J12 and K1 to K7. H12, H13 and J13 were found by the testbench
+on drafts of the RTL. The rows of release 2.1 that the change closes or
+leaves open (D5, E1, F1 and F2) are given again with their state in 2.2.
+The rows are listed in the following table.
 
 ====  ================================================  =========  ================================================  ================================================
 No.   Failing case                                      Severity   Fix, or reason for none                           Covered by
@@ -394,10 +393,37 @@ J13   The testbench found, on the fourth draft, that a  serious    A record in s
       partner site that falls silent right after a                 waits until the partner's stream has stood 320    +test=silent_drain.
       record near the bound makes the next record's                unheld cycles. No in-bound pair was lost in the
       partner look due, and that in a drain one site's             runs after it; the silent-site case keeps one
-      stream can run ahead of the other's, so that an              stall per carrier of at most 364 + 2c - 4n
+      stream can run ahead of the other's, so that an              stall per carrier of at most 363 + 2c - 4n
       in-bound partner came 153 cycles after its                   cycles (section 22.6).
       stream's record at p + 15 and the pair was
       dropped (four pairs in the stops of 20,000
       cycles).
+K1    In the engine-limited drain records come about    serious    Fixed in the final form: DRAIN ends only after    +test=stop_age_22 (stops of 3,000 and 20,000
+      182 cycles apart, so one stall of 18 cycles                  16 intervals in a row of 200 unheld cycles or     cycles); +test=silent_drain.
+      ended DRAIN, and once the hold age saturated a               more, and a stream that runs fast counts only
+      record of a site falling silent later in the                 while the slice drains (section 22.2, 22.3).
+      drain kept the age of release 2.1: a stall of
+      657 cycles without hold.
+K2    The drain figures use the engine's period of 91   serious    Stated: the figures hold for the 91-cycle engine  \-
+      cycles; at the requirements' limit of 104 cycles             of releases 2.0 to 2.2 (section 22.6, interface
+      the spare is 17 cycles per RB time and an                    specification 7.7); an engine at 104 cycles
+      interval of 208 ends DRAIN at once.                          needs the DRAIN interval above 208 and the
+                                                                   figures derived again.
+K3    A record that no hold touched was dropped by the  moderate   Fixed in the final form: the row is removed, so   make dual-age-bench (twelve runs);
+      row w > 144 when its partner was not due, 32                 such a record keeps release 2.1's age exactly,    +test=rotating_order; +test=silent_burst.
+      cycles before release 2.1's age at the largest               and the fast test needs the slice to be
+      move, and the fast test read the hold age                    draining.
+      instead of a drain in the record's life.
+K4    Pairs of other slices can be lost behind the      moderate   Stated in the interface specification, section    +test=stop_age_22; +test=silent_drain (pairs
+      stalls of a site falling silent near the bound               7.7, and section 22.6.                            lost counted).
+      and of a partner 3,517 to 3,600 cycles late,
+      which the interface specification did not say.
+K5    The interval between a partner site's records     minor      Corrected: 225.05 + 32 = 257 cycles, leaving 59   \-
+      was bounded with the carrier move counted twice.             for stalls (section 22.5).
+K6    The drain interval and the record counts          minor      I >= 4n and 13 records per RB time throughout.    \-
+      disagreed between sections.
+K7    The race between a partner queued in the last     minor      Stated: a partner whose first beat comes in the   \-
+      cycles and the drop of its head was not stated.              last four cycles before the drop is not seen and
+                                                                   leaves by age (section 22.5).
 ====  ================================================  =========  ================================================  ================================================
 

@@ -514,7 +514,7 @@ against the RB time grid of 225.05 cycles, may move by at most 32 cycles
 (37.2 ns) between any two of its records up to 16 RB times apart. The
 move matters only for a record in stream time, whose partner must come
 within 320 cycles after the partner site's previous record of the
-carrier, which leaves 27 cycles for decode stalls between the two at the
+carrier, which leaves 59 cycles for decode stalls between the two at the
 largest move.
 
 The behaviour after back-pressure is given in the following table for a
@@ -539,7 +539,13 @@ the same cases, H = 0                      as release 2.1
 
 The first pairs of a site that starts, or resumes after standing for
 3,584 cycles, 3,376 cycles or more behind the other site can be lost if
-a hold or a drain falls within their life.
+a hold or a drain falls within their life. Behind the one stall of a
+site that falls silent near the bound, and behind the stalls of a partner
+3,517 to 3,600 cycles late, pairs of other slices within the bound can be
+lost when the stall exceeds the 59 cycles that their partner's interval
+leaves, so the 4 us bound is not absorbed in those two cases. The figures
+hold for the LDL engine of release 2.0 to 2.2, which starts an RB every
+91 cycles.
 
 8 Concurrent Requests
 =====================

@@ -1984,10 +1984,10 @@ stream valid       32      the stream has a position; cleared by the slice's res
                            a standstill of more than 3,584 unheld cycles
 stream position    32x11   seq of the stream's last record
 stream stamp       32x12   arrival clock at the stream's last record
-stream rate        32x2    IDLE, HELD or DRAIN, below
+stream rate        32x6    IDLE, HELD or DRAIN, and the count of calm intervals in DRAIN,
+                           below
 slot held          64      a hold has fallen within the life of the record in the slot, or
                            the record arrived while the slice was draining
-hold age           12      unheld cycles since the last hold, held at 4,095
 =================  ======  ==============================================================
 
 The stream registers are enable flops on the slice's clock, not behind
@@ -1995,8 +1995,9 @@ clock gates as the slot headers are, because a new gate in the routed
 slice would sit outside its balanced clock tree. Every cycle with bcast_hold high sets the
 rate of every stream to HELD and the held flag of every taken slot. A
 record of a stream whose rate is HELD sets it to DRAIN, and a record of a
-stream in DRAIN sets it to IDLE if at least 200 unheld cycles have passed
-since the stream's previous record. The slice is draining while any valid
+stream in DRAIN sets it to IDLE once each of its last 16 records came at
+least 200 unheld cycles after the one before, which no single stall can
+give. The slice is draining while any valid
 stream is HELD or DRAIN, and a record that takes its slot then is marked
 held. The record of a stream that is not valid seeds it, with the rate
 HELD while the slice is draining and IDLE otherwise, and the stream is
@@ -2020,8 +2021,8 @@ the other site (position q', stamp t'), and forms
 where now is the arrival clock and stamp is the record's own, so u is its
 age of release 2.1 and w the unheld cycles since its stream's last
 record. The record ages in its stream's time when it is held or when its
-stream ran its life fast: t - stamp < 3,336 unheld cycles at d = 15,
-against 3,375.75 at the mission rate, while the hold age is below 4,095.
+stream ran its life fast while the slice drains: t - stamp < 3,336 unheld
+cycles at d = 15, against 3,375.75 at the mission rate.
 The partner is due when the other stream is valid and either stands at p
 - 1 with 0 <= w' - w <= 320, or stands at p with w' <= 8 (the partner is
 being written). The record is expired when any of the following holds.
@@ -2030,8 +2031,6 @@ being written). The record is expired when any of the following holds.
 Condition                                   Meaning
 ==========================================  ==============================================
 u > 3,520                                   the age of release 2.1, for every record
-d = 15, partner not due, w > 144            the end of the record's life at the mission
-                                            rate, for a partner that will not come
 d = 15, partner not due, stream time        after a hold nothing waits for the record
 d = 15, partner due, stream time, w' > 320  the partner's stream has stood for 320 unheld
                                             cycles, so its next record is overdue
@@ -2111,22 +2110,24 @@ partner site's previous record of the carrier. The partner's stream
 reaches p - 1 with that record, 225.05 cycles of source time before the
 partner, and before the stream of k at s reaches p + 15 when the pair is
 within the bound, so w' - w is not negative. For a record still unpaired
-at p + 15, D is at least 3,375.75 - m, so w' - w is at most 225.05 + 2 x 32
-= 289 cycles, within the limit of 320. The Farmington-IRC Interface
+at p + 15, D is at least 3,375.75 - m, so w' - w is at most 225.05 + 32
+= 257 cycles, within the limit of 320. The Farmington-IRC Interface
 Specification, section 7.7, lets a carrier's place move by at most 32
 cycles between two of its records up to 16 RB times apart, so at the
 mission rate the interval between the partner site's two records is at
-most 225.05 + 64 cycles and leaves 320 - 289.05 - 3 = 27 cycles for
+most 225.05 + 32 cycles and leaves 320 - 257.05 - 3 = 59 cycles for
 stalls of the decode between them, the three being those of a record in
 progress (91 cycles at fixed places). A drain shortens the interval. The
 partner counts as due from the first beat of its record (stream at p)
 until it is queued four or five cycles later, so no head is dropped in
-that window. At fixed places partners up to 3,600 cycles late are due.
+that window. A partner whose first beat comes in the last four cycles
+before the head is dropped is not seen, and then leaves by age. At fixed
+places partners up to 3,600 cycles late are due.
 
 With one slice past the bound (section 21.4) its stalls of up to 41 + 2c
-cycles fall into that interval, so in stream time a pair at the bound can
-be lost at the largest carrier move, but not at fixed places. A record
-that no hold or drain has touched keeps the 29 cycles of release 2.1.
+cycles fall into that interval and leave at least 12 cycles at the largest
+carrier move. A record that no hold or drain has touched keeps the 29
+cycles of release 2.1.
 
 A site that starts, or resumes after standing for 3,584 cycles, with its
 first records 3,376 cycles or more behind the other site has no valid
@@ -2247,7 +2248,7 @@ Case                                       Release 2.1                       Rel
 =========================================  ================================  ===========================================
 every slice within the bound, no record    held, no drop                     the same; a pair at the bound keeps 73
 leaving by age, any back-pressure                                            spare cycles, and a pair in stream time
-                                                                             keeps 27 cycles for stalls between its
+                                                                             keeps 59 cycles for stalls between its
                                                                              partner site's records at the largest
                                                                              carrier move
 records that leave by age after a silent   stalls up to H + 2c - 38 and      no stall while 12 or more records per RB

@@ -15,7 +15,7 @@ giving up any figure of release 2.1 (specification, section 22).
 Forms of the rule
 =================
 
-The rule went through eight forms in the aligner of a scratch copy of the
+The rule went through ten forms in the aligner of a scratch copy of the
 2.1 sources, each judged by the twelve sign-off runs of the 2.0 bench on
 the 2.2 sources and, once they existed, by the runs of section 22.9. The
 forms and what decided each are given in the following table.
@@ -36,6 +36,9 @@ Form  Rule                                         Result
 8     standing rows removed                        the same four pairs lost
 9     a due partner is waited for until its        no pair within the bound lost in any run;
       stream is overdue (320 cycles)               stop_age_22 past and ctl fail (below)
+10    DRAIN ends after 16 calm intervals; the      the same results; third review K1 to K7
+      fast test needs the slice to drain; records
+      no hold or drain touched keep 2.1's age
 ====  ===========================================  ==============================================
 
 The last forms also moved the check into five cycles (slot read, position
@@ -106,8 +109,9 @@ form 4, one-cycle check         6,144   389     -439.8     -20.7      -43.5     
 form 5, two-cycle check         5,838   389     -245.4     -51.1      -64.1      8,552
 form 9, stage-0 tables          6,114   1,023   -105.8     -0.9       -32.2      9,637
 form 9, one-hot pick            6,350   1,023   -43.1      -10.8      -14.4      11,726
-form 9, final (enable flops,    8,363   1,023   -14.6      -38.4      -16.6      12,257
+form 9 (enable flops,           8,363   1,023   -14.6      -38.4      -16.6      12,257
 registered pick, standstill)
+form 10, final                  8,844   1,023   -40.0      -14.9      -11.8      12,787
 ==============================  ======  ======  =========  =========  =========  =========
 
 Each step moved a worst path out of the aligner's age check: the header
@@ -120,7 +124,16 @@ that is left is mostly on 2.1 paths (site buffer write data, joint load
 scan inputs) whose clock leaves took the new registers; the ECO keeps the
 2.1 nets untouched, so its repair cannot reach them. The top ECO was run
 only on an early slice view (VERSION change and the new slice, 166 patch
-cells) and not again.
+cells) and again at the end on the views of the form before the last,
+in 55 seconds: setup +29.5 ps and hold +2.7 ps in the sign-off command's
+timing alone, with the slice view's minimum period 2.2 ps short. On the
+same slice ECO the sign-off command's timing gave setup +7.8 ps at SS,
+hold -30.7 ps at SS and -11.0 ps at FF (15 and 27 endpoints, the worst the
+2.1 scan link from u_engine.phase[6] to phase[5]) and 235 pins over the
+slew limit of 0.32 ns at SS. Flat timing fails on the same holds; paths
+across the slice boundary pass. The top's equivalence with the 2.2 RTL
+passes; two slice proofs ran 67 and 80 minutes with no verdict and were
+stopped. Scan shift passes on both final netlists.
 
 Left open
 =========
@@ -138,8 +151,11 @@ Left open
 * One stall per carrier of up to 364 + 2c - 4n cycles when a partner site
   falls silent near the bound, 122 cycles at most in the runs.
 * Form 9 of the rule, the final one, was not reviewed again.
-* The slice ECO misses setup and hold at the end of the session, the top
-  ECO was not redone on the final slice views, and no sign-off run of
-  either 2.2 configuration was made.
+* The slice ECO misses hold and slew, the slice view's minimum period
+  fails at the top, the slice equivalence proof has no verdict, and no
+  sign-off run of either 2.2 configuration was made.
+* make dual-age-mutant-100 fails: on the 2.2 RTL the released hold-rule
+  steps pass with mutant 100, which the no-hold wrapper catches in the
+  sign-off draw; the difference is not explained.
 * Mutant survivors 1, 29, 96 and 97 of the 2.2 slice draw (the rate state)
   have no better test or proof.

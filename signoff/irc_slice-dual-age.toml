@@ -117,14 +117,14 @@ plusargs = ["+test=workload +seed=1", "+test=latency +seed=2", "+test=resets +se
 # ----------------------------------------------------------------------------
 
 # Set from the netlist difference before any sign-off run, by the rules of
-# release 1.1. The patch holds 8,363 cells (1,564 scan flops and 6,799
+# release 1.1. The patch holds 8,844 cells (1,656 scan flops and 7,188
 # gates), sweeps the 1,023 2.1 cells that only the old age rule read and
-# moves no 2.1 cell. Repair may add at most a quarter of the patch (10,453
-# cells in all). The patch connects to 10,810 nets: its 8,578 output nets,
+# moves no 2.1 cell. Repair may add at most a quarter of the patch (11,055
+# cells in all). The patch connects to 11,269 nets: its 9,037 output nets,
 # the 2,113 2.1 nets that it reads and the 119 data inputs that it takes
 # over. Its registers also hang on 64 copied clock leaves below 14 buffers
 # and join the chains in 64 groups, each with a chain link and a scan
-# enable, 11,016 nets in all, and the router may move as many neighbours
+# enable, 11,475 nets in all, and the router may move as many neighbours
 # again.
 [[goal]]
 figure = "cells_removed"
@@ -136,11 +136,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 10453
+max    = 11055
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 22032
+max    = 22950
 
 [[extra_bench]]
 top      = "irc_tb_no_hold"
