@@ -2039,9 +2039,9 @@ stream not valid                            restarted elsewhere, or stood for a 
                                             limit
 ==========================================  ==============================================
 
-A record that no hold or drain has touched and whose partner is due
-therefore leaves exactly as in release 2.1, and so does every record
-whose stream stands still before the end of its life (d < 15). Only the
+A record that no hold or drain has touched therefore leaves exactly as in
+release 2.1, and so does every record whose stream stands still before
+the end of its life (d < 15). Only the
 head of a carrier's queue is dropped by age, as before, and a head whose
 carrier has a head at the other site is paired or dropped by the order
 rule.
@@ -2084,8 +2084,9 @@ stalls on the record without hold for
 
    S = F + 44 + 2c - I
 
-cycles where that is positive. At the mission rate (I = 225.05) F = 144
-gives a credit 37 - 2c cycles early, as in release 2.1. A record in stream
+cycles where that is positive. At the mission rate a record that no hold
+or drain touched leaves by the age of release 2.1, and its credit is back
+38.8 - 2c cycles early, as in release 2.1. A record in stream
 time whose partner is not due waits for no fraction, so S = 43 + 2c - I,
 which is not positive while at least 13 records per RB time pass the
 decode. A record in stream time whose partner is due but does not come
@@ -2097,8 +2098,8 @@ for every record of a partner 3,517 to 3,600 cycles late.
 22.5 Spare of a pair at the bound
 ---------------------------------
 
-A record that no hold or drain has touched and whose partner is due
-leaves by the age of release 2.1, so its pair forms for every difference
+A record that no hold or drain has touched leaves by the age of release
+2.1, so its pair forms for every difference
 D between the two decode cycles up to 3,517 cycles, and a pair at the
 bound keeps the 73 spare cycles of section 20.5, and 29 with one slice
 past the bound (section 21.4). This holds whatever the carriers' places

@@ -61,15 +61,19 @@ unheld cycles while site B came one record late, 153 cycles after it.
 Reviews
 =======
 
-The section was reviewed twice from the requirements and the section
-alone, by a reviewer who had not seen the RTL. The first review (form 2)
+The section was reviewed three times from the requirements and the
+section alone, without the RTL. The first review (form 2)
 found the site row's in-bound drops, the uncharged map-change stall, a
 fixed drain fraction, a stale or racing partner test and an unrealistic
 place-move limit (H1 to H11). The second (form 4) found the fixed lower
 limit on the partner's lead, the DRAIN state ended by a stall, the
 stranded row's drops of moving carriers, wrong map-change figures and the
-missing backstop (J1 to J12). Every finding has a row in doc/design_review.rst,
-section 6. Form 9 was not reviewed again.
+missing backstop (J1 to J12). The third (form 9) found that one stall
+could end a drain, after which a site falling silent stalled 657 cycles,
+that the figures rest on the 91-cycle engine, that untouched records were
+dropped by a fraction 32 cycles early at the largest move, and four
+smaller faults (K1 to K7); form 10 takes in K1 and K3 and was not reviewed
+again. Every finding has a row in doc/design_review.rst, section 6.
 
 Runs on the final form
 ======================
