@@ -97,12 +97,11 @@ set_output_delay {*}$ctl_outside -min 0    $control_out
 # Resets
 # ----------------------------------------------------------------------------
 
-# Each reset pin is asserted asynchronously and, while test_mode is 0, reaches
-# only the clears of reset synchronizers: its own domain's, and for core_rst_n
-# and link_rst_n also the far side of the ingress FIFO. Through their clear to
-# output arcs the assertion runs on into the logic and to s_axis_tready. A pin
-# is held for at least 40 ns, so bound every such path by one link_clk period,
-# the longest of the three, and leave out hold.
+# Each reset pin is asserted asynchronously and reaches only the first flop of
+# its synchronizers, for core_rst_n and link_rst_n also those on the far side
+# of the ingress FIFO, and the test-mode bypass gate, which case analysis
+# blocks. A pin is held for at least 40 ns, so every such path is bounded by
+# one link_clk period, the longest of the three, without hold.
 set_max_delay 2560 -ignore_clock_latency -from [get_ports {core_rst_n ctl_rst_n link_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ctl_rst_n link_rst_n}]
 
