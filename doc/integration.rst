@@ -138,15 +138,18 @@ Each clock has its own active-low reset pin (core_rst_n, ctl_rst_n,
 link_rst_n). A reset may be asserted and released at any time and must
 stay asserted for at least 40 ns, with its clock running. Both edges are
 synchronized inside the block, so a pin needs no relation to any clock,
-and the logic enters reset two edges of its clock after the pin falls. The resets may be applied alone or
-together, in any order. The effect of each reset alone is given in the
-Farmington-IRC Specification, section 13.
+and the logic enters reset two edges of its clock after the pin falls.
+The resets may be applied alone or together, in any order. The effect of
+each reset alone is given in the Farmington-IRC Specification, section
+13.
 
 The configuration registers are cleared by ctl_rst_n only. A core reset
 alone keeps the configuration and clears the event counters, and a link
 reset alone keeps both but loses the beats queued in the ingress FIFO.
-While link_rst_n or core_rst_n is asserted, and for two link_clk edges
-after both are released, s_axis_tready is low.
+s_axis_tready falls on the second link_clk edge after link_rst_n or
+core_rst_n falls, and a beat accepted before that edge is lost with the
+FIFO. It stays low until the second link_clk edge after both pins are
+released.
 
 
 5 Power
@@ -558,7 +561,8 @@ signoff and make handoff.
 10 Known Limitations
 ====================
 
-The following limits apply to the delivered block.
+The following limits apply to the delivered block, release 2.1. A line
+that holds for some releases only names them.
 
 * The SRAM macro's timing and power are typical-only estimates. Timing
   derates the macro by 10%.
@@ -569,33 +573,41 @@ The following limits apply to the delivered block.
 * A pivot at or below 2^-6 is replaced by 2^-6, and the result is flagged
   in egr_tag bit 16. The factors of such a result are not those of the
   given covariance.
-* Results of different slices leave in round-robin order, not in the
-  order in which their records arrived.
+* Results leave in the order in which the slices formed their pairs and
+  the egress granted them, not in the order in which their records
+  arrived. A slice forms the pairs of different carriers in another
+  order while records arrive back to back, and each carrier's results
+  keep their order (Farmington-IRC Specification, sections 9.2 and 11).
 * The SRAM contents are not cleared by reset.
 * Carriers are assigned to slices by the carrier map. The slices are
-  built with NUM_CMUL = 1, so a slice serves one carrier at the full
-  update rate and the block serves at most eight carriers. At reset
-  carrier s goes to slice s for s = 0 to 7, and carriers 8 to 15 are not
-  mapped.
-* The latency from the last ingress beat to the first egress beat is 283
-  - 2c to 284 - 2c core_clk cycles in simulation, for a slice in column
-  c (Farmington-IRC Specification, section 18). A write pointer change
-  that meets the first synchronizer flop inside its setup window adds one
+  built with NUM_CMUL = 2, so a slice serves two carriers at the full
+  update rate and the block serves 16 carriers. At reset carriers c and
+  c + 8 go to slice c for c = 0 to 7. In release 1.x the slices have
+  NUM_CMUL = 1, the block serves at most eight carriers, and carriers 8
+  to 15 are not mapped at reset.
+* The latency from the last ingress beat to the first egress beat is 211
+  - 2c to 212 - 2c core_clk cycles in simulation, for a slice in column
+  c (Farmington-IRC Specification, section 20.6), and 283 - 2c to 284 -
+  2c cycles in release 1.x (section 18). A write pointer change that
+  meets the first synchronizer flop inside its setup window adds one
   cycle at the ingress crossing, which no simulation shows.
-* The hand-off read-back compares with the layout tool's timer, which
-  reads the top's worst setup slack at SS as 3.6 ps where the sign-off
-  command reads 36.2 ps on the same layout (run R09). The two timers
-  differ only at outputs whose delay counts from a reference register,
-  and the hand-off SDC carries the layout tool's more pessimistic reading
-  of those outputs, so a chip-level timer reading the views sees 3.8 ps at
-  scan_out[7] at SS (run R10, section 11.4). The sign-off figures are the
-  ones that the block is signed off at.
+* Release 1.0: the hand-off read-back compares with the layout tool's
+  timer, which reads the top's worst setup slack at SS as 3.6 ps where the
+  sign-off command reads 36.2 ps on the same layout (run R09). The two
+  timers differ only at outputs whose delay counts from a reference
+  register, and the hand-off SDC carries the layout tool's more
+  pessimistic reading of those outputs, so a chip-level timer reading the
+  views sees 3.8 ps at scan_out[7] at SS (run R10, section 11.4). The
+  sign-off figures are the ones that the block is signed off at.
 * Three slice mutants and one top mutant of the sign-off command's draw
   are not caught by the sign-off bench. Slice mutant 9 (cred_paired two
   cycles early) is caught by the port bench, make bench-ports, and
   mutants 90, 95 and 99 change no output, as make mutant-proofs,
   mutant-proofs-90 and mutant-proofs-99 prove, and make
-  dual-mutant-proofs for release 2.0 (run R17).
+  dual-mutant-proofs for release 2.0 (run R17) and dual-eco-mutant-proofs
+  for release 2.1. Release 2.1 adds slice mutant 100 (the mark set in
+  every WAIT cycle), which only the 2.1 hold-rule bench catches (make
+  dual-eco-mutant-100).
 
 
 11 Release 1.1

@@ -34,8 +34,9 @@ s_axis_tdata        in   256    link_clk    record beat (section 4.1)
 s_axis_tuser        in   33     link_clk    record header, read on beat 0 only (section 4.1)
 s_axis_tvalid       in   1      link_clk    beat valid
 s_axis_tlast        in   1      link_clk    set on beat 1 of a record
-s_axis_tready       out  1      link_clk    beat accepted, low while link_rst_n or core_rst_n is
-                                            asserted or not yet synchronized out of reset
+s_axis_tready       out  1      link_clk    beat accepted, low from the second link_clk edge after
+                                            link_rst_n or core_rst_n falls until both are synchronized
+                                            out of reset
 s_axil_awaddr       in   12     ctl_clk     write byte address
 s_axil_awvalid      in   1      ctl_clk     write address valid
 s_axil_awready      out  1      ctl_clk     write address accepted
@@ -69,8 +70,9 @@ scan_out            out  10                 scan chain outputs, tied low in the 
 ====================
 
 The ports of the slice are listed in the following table. Every port is
-on core_clk, and rst is synchronous and active high. The slice has one
-parameter, NUM_CMUL (default 1, accepted 1 to 3).
+on core_clk, and rst is synchronous and active high. rst must be held for
+at least one core_clk cycle. The slice has one parameter, NUM_CMUL
+(default 1, accepted 1 to 3).
 
 ===================  ===  =====  =================================================================
 Port                 Dir  Width  Meaning
@@ -95,7 +97,8 @@ res_tag              out  17     result tag (section 5.2), valid on every beat
 cfg_diag_load        in   16     diagonal loading, unsigned Q1.15
 cfg_sketch_scale     in   16     sketch scaling, unsigned Q4.12
 evt_result           out  1      one-cycle pulse per result handed to the formatter
-evt_floor            out  1      one-cycle pulse per such result with the floor flag set
+evt_floor            out  1      one-cycle pulse, in the cycle of its evt_result, for each such
+                                 result with the floor flag set
 evt_age_drop         out  2      bit s pulses for each site-s record dropped by age
 evt_order_drop       out  2      bit s pulses for each site-s record dropped as behind the
                                  other site's head
@@ -256,7 +259,9 @@ Offset          Name             Access  Reset       From   Content
 ==============  ===============  ======  ==========  =====  =========================================================
 
 A carrier map nibble holds the enable in bit 3 and the slice number in
-bits [2:0]. At reset carriers 0 to 7 are enabled, carrier s going to
+bits [2:0]. A map may enable at most two carriers in any slice. A map
+that enables more is outside the rating, and records of every slice can
+then be lost. At reset carriers 0 to 7 are enabled, carrier s going to
 slice s, and carriers 8 to 15 are not enabled. A slice serves one carrier
 at the full update rate (Farmington-IRC Specification, section 3).
 Release 2.0 serves two carriers in every slice, and at reset carrier s + 8
@@ -311,8 +316,11 @@ egr_data, egr_last and egr_tag stay unchanged until the beat is
 transferred. The output registers load whenever egr_ready is high or
 egr_valid is low, so egr_valid never waits for egr_ready, and egr_ready
 may wait for egr_valid. Results of one slice leave in the order in which
-the slice formed them. Results of different slices follow the round-robin
-grant order and are not otherwise ordered.
+the slice formed them, which keeps each carrier's order but not the order
+of arrival across carriers (Farmington-IRC Specification, section 9.2).
+Results of different slices follow the grant order, in ascending slice
+number from the slice after the last one granted, slice 0 first after
+reset, and are not otherwise ordered.
 
 7.3 Slice results
 -----------------
@@ -576,15 +584,19 @@ being processed                                        every result uses the val
 egr_ready low while egr_valid is low                   No effect. The output registers load the next beat regardless.
 egr_ready changes while egr_valid is high              A beat is transferred at each edge at which both are high, and
                                                        is held while egr_ready is low.
-two slices with pending results                        Round-robin grant by whole result.
+two slices with pending results                        Grant by whole result, in ascending slice number from the slice
+                                                       after the last one granted, slice 0 first after reset.
 res_pop while res_pending is low, or a second          Not allowed. The top never issues it.
 res_pop before the first beat of the popped result
 credit return and credit spend for one slice and       Both take effect. The count is unchanged.
 site in one cycle
 a drop and a read release of one site in one cycle     Two credits are owed. They are returned in consecutive cycles.
-a counter event in the core_clk cycle in which a       The counter restarts from 0 and the event is counted, so it
-COUNTER_CLEAR write clears the counters                reads 1 (or 2 for drops of both sites).
+a counter event near a COUNTER_CLEAR write             An event in the core_clk cycle that ends at the edge at which
+                                                       the write takes effect, or later, is counted after the clear,
+                                                       so the counter reads 1 (or 2 for drops of both sites). An event
+                                                       one cycle earlier is cleared.
 a reset of the logic behind a port, asserted while     s_axis_tready and the AXI4-Lite ready outputs fall on the second
-transfers are offered                                  edge of their clock after the pin, egr_valid on the third core_clk
-                                                       edge. A result cut short at the egress is not resumed.
+transfers are offered                                  edge of their clock after the pin, s_axil_bvalid and
+                                                       s_axil_rvalid on the third ctl_clk edge, egr_valid on the third
+                                                       core_clk edge. A result cut short at the egress is not resumed.
 =====================================================  ===================================================================

@@ -517,6 +517,13 @@ records are read as a pair stream (section 8.2) into the joint load unit,
 site A's word and site B's word of the same index in one cycle, and their
 slots are freed once every word has been read.
 
+The examine stage takes one carrier every four cycles, the lowest-numbered
+of those with a new record, a new head or an expired head. While records
+arrive back to back, a pair, an order drop or an age drop of a higher
+carrier therefore waits until the lower carriers have been served, and
+pairs of different carriers can be formed in another order than their
+records arrived. Each carrier's pairs keep their order.
+
 When the two heads differ, the head that is earlier in slot order is
 dropped at once, its slot is freed and the drop is counted. The position
 in the slot of a record is
@@ -611,9 +618,11 @@ a partner leave by the order drop or the age limit.
 The event counters are 32 bits wide, on core_clk in the top, so that a
 one-cycle event pulse is never missed. They wrap modulo 2^32 and are
 cleared by core reset or by a write to COUNTER_CLEAR, in the first
-core_clk cycle after the write takes effect (Farmington-IRC Interface
-Specification, sections 6 and 8). The register file reads them over the
-synchronous core-to-ctl path.
+core_clk cycle after the write takes effect. An event in the core_clk
+cycle that ends at the edge at which the write takes effect, or later, is
+counted after the clear, and an event one cycle earlier is cleared
+(Farmington-IRC Interface Specification, sections 6 and 8). The register
+file reads them over the synchronous core-to-ctl path.
 
 Release 1.1 adds two counters of the same kind, which show why records
 can age out (section 9.3). EGRESS_STALL counts the core_clk cycles in
@@ -630,7 +639,9 @@ event of the clearing cycle. Release 1.1 reads 0x00010001 from VERSION.
 =========
 
 Each slice's formatter holds one complete result and raises res_pending.
-The arbiter grants whole results to the eight slices in round-robin order.
+The arbiter grants whole results to the eight slices in ascending slice
+number from the slice after the last one granted, slice 0 first after
+reset.
 A grant is a res_pop to the slice, whose eight beats follow without gaps
 and are never stopped, so the collector has no ready. The pop request
 travels west along a chain of one register stage per column, and the
@@ -725,8 +736,10 @@ s_axis_tready is low while the write side of the ingress FIFO is in
 reset, that is from the second link_clk edge after link_rst_n or
 core_rst_n falls until both have been synchronized out of reset. A beat
 accepted in those two edges is cleared with the FIFO. egr_valid is low
-from the third core_clk edge after core_rst_n falls. s_axil_awready, s_axil_wready and s_axil_arready are
-low, and no response is valid, while the register file is in reset.
+from the third core_clk edge after core_rst_n falls. s_axil_awready,
+s_axil_wready and s_axil_arready are low while the register file is in
+reset, and no response is valid from the third ctl_clk edge after the pin
+falls.
 
 13.2 Each reset alone
 ---------------------
@@ -746,7 +759,8 @@ link_rst_n   both pointer sets of the ingress FIFO, so the beats queued in   eve
              it are lost, and s_axis_tready is low                           counters
 ctl_rst_n    the register file, whose registers return to their reset        every core and link unit, and the counters,
              values and reach the core one cycle later. The AXI4-Lite ready  which keep running
-             outputs are low during the reset and no response is valid.
+             outputs are low during the reset, and no response is valid
+             from the third ctl_clk edge after the pin falls.
 ===========  ==============================================================  ==============================================
 
 Both pointer sets of the ingress FIFO stay clear until both of its sides
@@ -957,9 +971,9 @@ has no characterized power. This gives 12 mW per slice and 96 mW for the
 ==========
 
 The latency of an RB is counted in core_clk cycles from the last ingress
-beat of the later of its two records to the first and to the last beat of
-its result at the egress pins, with egr_ready high, no other traffic and
-NUM_CMUL = 1. The rebanked buffer must not be slower than the original
+beat of the later of its two records to the core_clk edge at which the
+egress transfers the first, and the last, beat of its result, with
+egr_ready high, no other traffic and NUM_CMUL = 1. The rebanked buffer must not be slower than the original
 banking. The figures are given in the following table, as ranges over all
 eight slices.
 
@@ -1181,17 +1195,17 @@ does not change any count.
 
 A record whose partner is already queued takes its slot at t + 2 + c and
 writes its last beat at t + 5 + c, where it is appended to its carrier
-queue. The examine stage selects the carrier at t + 6 + c and forms the
-pair at t + 9 + c, and the pair reader takes it at t + 10 + c if the joint
-load is idle. The last word is read eight cycles later, both slots are
-freed at the end of t + 19 + c, cred_free leaves the slice at t + 21 + c
-and reaches the decode at t + 22 + 2c, after c + 1 credit stages. The
-credit can be sent again at t + 23 + 2c, so the loop is 23 cycles in
-column 0 and 29 cycles in column 3. The decode adds one credit per slice
-and site in every cycle in which cred_free is high and takes one with
-every go, and it sends a record only while the count is not zero. The slot
-itself is held from t + 2 + c to t + 19 + c, so slot use never exceeds
-credit use.
+queue. When the examine stage is idle, it selects the carrier at t + 6 + c
+and forms the pair at t + 9 + c (section 9.2), and the pair reader takes
+it at t + 10 + c if the joint load is idle. The last word is read eight
+cycles later, both slots are freed at the end of t + 19 + c, cred_free
+leaves the slice at t + 21 + c and reaches the decode at t + 22 + 2c,
+after c + 1 credit stages. The credit can be sent again at t + 23 + 2c, so
+the loop is 23 cycles in column 0 and 29 cycles in column 3. The decode
+adds one credit per slice and site in every cycle in which cred_free is
+high and takes one with every go, and it sends a record only while the
+count is not zero. The slot itself is held from t + 2 + c to t + 19 + c,
+so slot use never exceeds credit use.
 
 The pair reader waits for the joint load and not directly for the engine.
 The joint load accepts a pair only when idle and is busy for 72 cycles
