@@ -32,19 +32,35 @@ DUAL_AGE_SETTINGS    = ECO_LEAF_LOAD=$(ECO_LEAF_LOAD) ECO_LEAF_REACH=$(ECO_LEAF_
                        ECO_SPREAD_DENSITY=$(ECO_SPREAD_DENSITY) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
                        ECO_HOLD_MARGIN=$(ECO_AGE_HOLD_MARGIN) ECO_PREFIX=eco22_
 
-dual_age_results = $(DUAL_AGE_BUILD)/$(1)/results/asap7/$(1)/$(DUAL_AGE_VARIANT)
+# The routed slice patch is repaired once more on its own extraction, in a
+# variant of its own (ECO_REPAIR_SLEW_MARGIN percent of each slew limit and
+# ECO_REPAIR_HOLD_MARGIN ps of hold kept in hand); the top's patch is final.
+DUAL_AGE_REPAIR_VARIANT := eco22r
+DUAL_AGE_REPAIR_SCRIPT  := $(FLOW_DIR)/scripts/eco_repair_2.2.tcl
+ECO_REPAIR_SLEW_MARGIN  ?= 10
+ECO_REPAIR_HOLD_MARGIN  ?= 5
+DUAL_AGE_VARIANT_irc_slice := $(DUAL_AGE_REPAIR_VARIANT)
+DUAL_AGE_VARIANT_irc_top   := $(DUAL_AGE_VARIANT)
+
+# A level's patched results, and its final ones
+dual_age_patched = $(DUAL_AGE_BUILD)/$(1)/results/asap7/$(1)/$(DUAL_AGE_VARIANT)
+dual_age_results = $(DUAL_AGE_BUILD)/$(1)/results/asap7/$(1)/$(DUAL_AGE_VARIANT_$(1))
 dual_age_final   = $(DUAL_AGE_BUILD)/$(1)/final
 
-# The flow on a level's 2.2 folder: $(call dual_age_orfs,LEVEL) TARGETS
-dual_age_orfs = $(MAKE) --no-print-directory -C $(DUAL_AGE_BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
+# The flow on a level's 2.2 folder: $(call dual_age_flow,LEVEL,VARIANT) TARGETS;
+# dual_age_orfs runs it on the patch's variant, dual_age_last on the final one.
+dual_age_flow = $(MAKE) --no-print-directory -C $(DUAL_AGE_BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(DUAL_AGE_BUILD)/$(1) \
-                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(DUAL_AGE_VARIANT)
+                  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_THREADS) FLOW_VARIANT=$(2)
+dual_age_orfs = $(call dual_age_flow,$(1),$(DUAL_AGE_VARIANT))
+dual_age_last = $(call dual_age_flow,$(1),$(DUAL_AGE_VARIANT_$(1)))
 
 # The frozen tables name the 2.1 DEFs from the project's root.
 DUAL_AGE_START := $(patsubst $(CURDIR)/%,%,$(DUAL_ECO_BUILD))
 
-DUAL_AGE_SLICE := $(call dual_age_results,irc_slice)
-DUAL_AGE_TOP   := $(call dual_age_results,irc_top)
+DUAL_AGE_PATCHED := $(call dual_age_patched,irc_slice)
+DUAL_AGE_SLICE   := $(call dual_age_results,irc_slice)
+DUAL_AGE_TOP     := $(call dual_age_results,irc_top)
 DUAL_AGE_VIEWS := $(DUAL_AGE_BUILD)/irc_slice/abstract
 
 .PHONY: dual-age-synth dual-age-slice-patch dual-age-slice-layout dual-age-slice-views dual-age-top-patch \
@@ -165,7 +181,7 @@ dual-age-diff-selftest: $(DUAL_AGE_BUILD)/irc_top/patch/patch.tcl
 # -----------------------------------------------------------------------------
 
 # The 2.1 slice's extraction stands for the nets that keep their wires.
-$(DUAL_AGE_SLICE)/6_final.gds: $(DUAL_AGE_BUILD)/irc_slice/patch/patch.tcl $(DUAL_AGE_SCRIPT) $(call DUAL_AGE_WORK,irc_slice)
+$(DUAL_AGE_PATCHED)/6_final.gds: $(DUAL_AGE_BUILD)/irc_slice/patch/patch.tcl $(DUAL_AGE_SCRIPT) $(call DUAL_AGE_WORK,irc_slice)
 	rm -rf $(@D) $(DUAL_AGE_BUILD)/irc_slice/logs/asap7/irc_slice/$(DUAL_AGE_VARIANT) \
 	  $(DUAL_AGE_BUILD)/irc_slice/reports/asap7/irc_slice/$(DUAL_AGE_VARIANT)
 	mkdir -p $(@D)
@@ -178,6 +194,23 @@ $(DUAL_AGE_SLICE)/6_final.gds: $(DUAL_AGE_BUILD)/irc_slice/patch/patch.tcl $(DUA
 	$(call dual_age_orfs,irc_slice) do-6_report do-gds
 	mv $@ $@.new && $(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $@.new && mv $@.new $@
 
+# The patch stage repairs on placement estimates before its wires exist, and
+# its routed wires left slew and hold misses at sign-off. The repair stage
+# times the routed patch with the patch stage's own extraction and may only
+# add buffers, on any net but a clock's.
+$(DUAL_AGE_SLICE)/6_final.gds: $(DUAL_AGE_PATCHED)/6_final.gds $(DUAL_AGE_REPAIR_SCRIPT)
+	rm -rf $(@D) $(DUAL_AGE_BUILD)/irc_slice/logs/asap7/irc_slice/$(DUAL_AGE_REPAIR_VARIANT) \
+	  $(DUAL_AGE_BUILD)/irc_slice/reports/asap7/irc_slice/$(DUAL_AGE_REPAIR_VARIANT)
+	mkdir -p $(@D)
+	$(call dual_age_last,irc_slice) run RUN_SCRIPT=$(DUAL_AGE_REPAIR_SCRIPT) RUN_LOG_NAME_STEM=7_repair \
+	  STAGE=6_final ECO_START_ODB=$(DUAL_AGE_PATCHED)/6_final.odb ECO_SPEF=$(DUAL_AGE_PATCHED)/6_final.spef \
+	  ECO_RESULTS_DIR=$(@D) ECO_SLEW_MARGIN=$(ECO_REPAIR_SLEW_MARGIN) ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN)
+	test -f $(@D)/7_repair.rpt
+	cp $(DUAL_AGE_PATCHED)/6_final.sdc $(@D)/6_1_fill.sdc
+	cp $(DUAL_AGE_PATCHED)/6_final.sdc $(@D)/6_final.sdc
+	$(call dual_age_last,irc_slice) do-6_report do-gds
+	mv $@ $@.new && $(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $@.new && mv $@.new $@
+
 dual-age-slice-layout: $(DUAL_AGE_SLICE)/6_final.gds
 
 # -----------------------------------------------------------------------------
@@ -187,7 +220,7 @@ dual-age-slice-layout: $(DUAL_AGE_SLICE)/6_final.gds
 # One session a corner, as for 2.0
 $(DUAL_AGE_VIEWS)/irc_slice_%.lib: $(DUAL_AGE_SLICE)/6_final.gds $(FLOW_DIR)/scripts/write_abstract.tcl
 	mkdir -p $(@D)
-	$(call dual_age_orfs,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
+	$(call dual_age_last,irc_slice) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$* CORNERS=$* STAGE=6_final ABSTRACT_DIR=$(@D)
 
 $(DUAL_AGE_VIEWS)/irc_slice.lef: $(DUAL_AGE_VIEWS)/irc_slice_slow.lib
@@ -268,7 +301,7 @@ $(call dual_age_final,$(1))/$(1).gds: $(call dual_age_results,$(1))/6_final.gds
 	cp $$< $$@
 
 $(DUAL_AGE_BUILD)/$(1)/$(1)_final.png: $(call dual_age_results,$(1))/6_final.gds $(FLOW_DIR)/scripts/save_image.tcl
-	QT_QPA_PLATFORM=offscreen $(call dual_age_orfs,$(1)) run OPENROAD_EXE="$(VIEWER_EXE) -gui" \
+	QT_QPA_PLATFORM=offscreen $(call dual_age_last,$(1)) run OPENROAD_EXE="$(VIEWER_EXE) -gui" \
 	  RUN_SCRIPT=$(FLOW_DIR)/scripts/save_image.tcl RUN_LOG_NAME_STEM=6_save_image STAGE=6_final IMAGE=$$@
 endef
 

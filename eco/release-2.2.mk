@@ -105,8 +105,8 @@ dual-age-own-all:
 # sign-off runs. Neither starts a layout stage.
 DUAL_AGE_HANDOFF_RUNS ?= $(SIGNOFF_RUNS)
 DUAL_AGE_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff/dual-age HANDOFF_RUNS=$(DUAL_AGE_HANDOFF_RUNS) HANDOFF_RUN_SUFFIX=-dual-age \
-                   $(foreach level,irc_slice irc_top,handoff_variant_$(level)=eco22 \
-                     handoff_results_$(level)=$(DUAL_AGE_BUILD)/$(level)/results/asap7/$(level)/eco22)
+                   $(foreach level,irc_slice irc_top,handoff_variant_$(level)=$(DUAL_AGE_VARIANT_$(level)) \
+                     handoff_results_$(level)=$(call dual_age_results,$(level)))
 
 .PHONY: dual-age-handoff-all
 
