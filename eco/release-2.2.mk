@@ -92,10 +92,59 @@ signoff-release-dual-age:
 	exit $$status
 
 # The project's own checks of release 2.2, each run after a failure
-DUAL_AGE_OWN_STEPS := dual-age-own dual-age-bench dual-age-bench-credits dual-age-bench-hold-rule dual-age-mutant-100
+DUAL_AGE_OWN_STEPS := dual-age-own dual-age-bench dual-age-bench-credits dual-age-bench-hold-rule dual-age-mutant-100 \
+                      dual-age-cosim-slice dual-age-cosim-selftest
 
 dual-age-own-all:
 	$(call run_steps,$(DUAL_AGE_OWN_STEPS))
+
+# -----------------------------------------------------------------------------
+# The slice's RTL against its final netlist
+# -----------------------------------------------------------------------------
+
+# The sign-off command's comparison of the final netlist with the RTL pairs
+# the stream valid flags of the aligner (a two-by-sixteen array of single
+# bits) with the wrong flip-flops, and finds every register that reads
+# them different. Until it pairs them, this co-simulation compares those 40
+# registers of the RTL and of the final netlist in every cycle of one run
+# (tests/dual-age/irc_slice_cosim_tb.sv); its selftest inverts the next
+# state of one valid flag in a copy of the netlist, which must fail.
+.PHONY: dual-age-cosim-slice dual-age-cosim-selftest
+
+DUAL_AGE_COSIM     := $(DUAL_AGE_BUILD)/cosim
+DUAL_AGE_COSIM_RTL := $(addprefix $(DUAL_AGE_SOURCE)/rtl/,common/irc_pkg.sv slice/irc_ldl_sched_pkg.sv common/irc_clock_gate.sv \
+                        common/irc_sram_128x64.sv slice/irc_aligner.sv slice/irc_cmul.sv slice/irc_formatter.sv \
+                        slice/irc_joint_load.sv slice/irc_ldl_engine.sv slice/irc_matrix_store.sv slice/irc_pair_reader.sv \
+                        slice/irc_pivot_recip.sv slice/irc_site_buffer.sv slice/irc_slice.sv slice/irc_xcov_array.sv)
+DUAL_AGE_COSIM_ARGS ?= +cycles=40000 +seed=1
+
+# $(call dual_age_cosim,NETLIST,JOB DIR[,REGISTER TO BREAK])
+define dual_age_cosim
+	rm -rf $(2)
+	mkdir -p $(2)
+	sed 's/^module irc_slice\b/module irc_slice_gates/' $(1) > $(2)/irc_slice_gates.v
+	$(PYTHON) scripts/cosim_registers.py $(2)/irc_slice_gates.v --out $(2)/cosim_registers.svh \
+	  $(if $(3),--break '$(3)' --broken $(2)/irc_slice_broken.v)
+	$(if $(3),mv $(2)/irc_slice_broken.v $(2)/irc_slice_gates.v)
+	$(call bench_run,irc_slice_cosim_tb,$(CELL_MODELS) models/fakeram7_128x64.sv $(DUAL_AGE_COSIM_RTL) \
+	  $(2)/irc_slice_gates.v tests/dual-age/irc_slice_cosim_tb.sv,$(2) $(DUAL_AGE_SOURCE)/rtl/common \
+	  $(DUAL_AGE_SOURCE)/rtl/slice,$(DUAL_AGE_COSIM_ARGS),1.0,$(2)/run.log)
+	grep -h "^cosim:" $(2)/run.log
+endef
+
+dual-age-cosim-slice: $(CELL_MODELS) $(DUAL_AGE_SOURCE)/applied
+	$(call dual_age_cosim,$(call dual_age_final,irc_slice)/irc_slice.v,$(DUAL_AGE_COSIM)/final)
+
+dual-age-cosim-selftest: $(CELL_MODELS) $(DUAL_AGE_SOURCE)/applied
+	@if $(MAKE) --no-print-directory dual-age-cosim-broken > $(DUAL_AGE_COSIM)/selftest.log 2>&1; then \
+	  echo "the co-simulation passed a netlist with one valid flag's next state inverted"; exit 1; \
+	fi
+	@grep -h "BENCH FAIL" $(DUAL_AGE_COSIM)/broken/run.log | head -n 3
+	@echo "the co-simulation fails on a netlist with one valid flag's next state inverted, as it should"
+
+.PHONY: dual-age-cosim-broken
+dual-age-cosim-broken:
+	$(call dual_age_cosim,$(call dual_age_final,irc_slice)/irc_slice.v,$(DUAL_AGE_COSIM)/broken,u_aligner.stream_valid[1][5])
 
 # -----------------------------------------------------------------------------
 # Hand-off views of both 2.2 levels
