@@ -155,11 +155,15 @@ Left open
 * One stall per carrier of up to 364 + 2c - 4n cycles when a partner site
   falls silent near the bound, 122 cycles at most in the runs.
 * Form 9 of the rule, the final one, was not reviewed again.
-* The slice ECO misses hold and slew, the slice view's minimum period
-  fails at the top, the slice equivalence proof has no verdict, and no
-  sign-off run of either 2.2 configuration was made.
+* At this run the slice ECO missed hold and slew, the slice view's
+  minimum period failed at the top, the slice equivalence proof had no
+  verdict, and no sign-off run of either 2.2 configuration was made. Run
+  R24 adds a repair stage on the routed patch, which closes slew, hold and
+  the top's minimum period, and makes the first sign-off runs of both
+  levels.
 * make dual-age-mutant-100 fails: on the 2.2 RTL the released hold-rule
   steps pass with mutant 100, which the no-hold wrapper catches in the
   sign-off draw; the difference is not explained.
-* Mutant survivors 1, 29, 96 and 97 of the 2.2 slice draw (the rate state)
-  have no better test or proof.
+* Mutant survivors 1, 29, 96 and 97 of the 2.2 slice draw in this run's
+  trials (the rate state) have no better test or proof; the survivors of
+  the sign-off run of R24 are given there.

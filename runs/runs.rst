@@ -46,6 +46,8 @@ r21_eco_2_1.rst                    irc_top      ECO sign-off   +28.8      0     
 r22_release_2_1.rst                irc_slice    release        +35.6      0       +8.1     0         0    7,989
 r22_release_2_1.rst                irc_top      release        +28.8      0       +2.8     n/a       0    6,964
 r23_age_2_2.rst                    irc_slice    ECO routed     -14.6 (4)  n/a     -38.4    n/a       n/a  n/a
+r24_repair_2_2.rst                 irc_slice    ECO sign-off   +16.7      0       +4.0     0         0    9,340
+r24_repair_2_2.rst                 irc_top      ECO sign-off   +19.1      0       +2.8     n/a       0    6,968
 =================================  ===========  =============  =========  ======  =======  ========  ===  ======
 
 (1) Ideal clocks and wires by fan-out, before any repair, at NUM_CMUL = 2;

@@ -25,6 +25,19 @@ irc_slice-dual,setup_slack_ns,0.035606
 irc_slice-dual,synth_cells,41139
 irc_slice-dual,timed_endpoints,44424
 irc_slice-dual,wire_length_um,334172
+irc_slice-dual-age,bench_rb_interval_cycles,91
+irc_slice-dual-age,cell_area_um2,9340.46
+irc_slice-dual-age,core_area_um2,15075.4
+irc_slice-dual-age,die_area_um2,15621.5
+irc_slice-dual-age,excepted_endpoints,0
+irc_slice-dual-age,exceptions,4
+irc_slice-dual-age,hold_slack_ns,0.003951
+irc_slice-dual-age,period_ns,1.16257
+irc_slice-dual-age,power_mw,39.0984
+irc_slice-dual-age,setup_slack_ns,0.016672
+irc_slice-dual-age,synth_cells,48830
+irc_slice-dual-age,timed_endpoints,51052
+irc_slice-dual-age,wire_length_um,415265
 irc_slice-dual-eco,bench_rb_interval_cycles,91
 irc_slice-dual-eco,cell_area_um2,7988.69
 irc_slice-dual-eco,core_area_um2,15075.4
@@ -66,6 +79,20 @@ irc_top-dual,setup_slack_ns,0.028813
 irc_top-dual,synth_cells,28431
 irc_top-dual,timed_endpoints,37721
 irc_top-dual,wire_length_um,520899
+irc_top-dual-age,bench_rb_interval_cycles,91
+irc_top-dual-age,cell_area_um2,6967.52
+irc_top-dual-age,core_area_um2,30061
+irc_top-dual-age,die_area_um2,174712
+irc_top-dual-age,excepted_endpoints,1180
+irc_top-dual-age,exceptions,18
+irc_top-dual-age,hold_slack_ns,0.002753
+irc_top-dual-age,max_delays_ns,3.72257
+irc_top-dual-age,period_ns,1.16257
+irc_top-dual-age,power_mw,329.852
+irc_top-dual-age,setup_slack_ns,0.019086
+irc_top-dual-age,synth_cells,28340
+irc_top-dual-age,timed_endpoints,37721
+irc_top-dual-age,wire_length_um,522424
 irc_top-dual-eco,bench_rb_interval_cycles,91
 irc_top-dual-eco,cell_area_um2,6963.79
 irc_top-dual-eco,core_area_um2,30061
