@@ -195,9 +195,9 @@ $(DUAL_AGE_PATCHED)/6_final.gds: $(DUAL_AGE_BUILD)/irc_slice/patch/patch.tcl $(D
 	mv $@ $@.new && $(PYTHON) $(FLOW_DIR)/scripts/gds_pins.py $@.new && mv $@.new $@
 
 # The patch stage repairs on placement estimates before its wires exist, and
-# its routed wires left slew and hold misses at sign-off. The repair stage
-# times the routed patch with the patch stage's own extraction and may only
-# add buffers, on any net but a clock's.
+# may not touch the 2.1 nets. The repair stage times the routed patch with
+# the patch stage's own extraction and may only add buffers, on any net but
+# a clock's, the 2.1 nets included.
 $(DUAL_AGE_SLICE)/6_final.gds: $(DUAL_AGE_PATCHED)/6_final.gds $(DUAL_AGE_REPAIR_SCRIPT)
 	rm -rf $(@D) $(DUAL_AGE_BUILD)/irc_slice/logs/asap7/irc_slice/$(DUAL_AGE_REPAIR_VARIANT) \
 	  $(DUAL_AGE_BUILD)/irc_slice/reports/asap7/irc_slice/$(DUAL_AGE_REPAIR_VARIANT)

@@ -102,11 +102,12 @@ dual-age-own-all:
 # The slice's RTL against its final netlist
 # -----------------------------------------------------------------------------
 
-# The sign-off command's comparison of the final netlist with the RTL pairs
-# the stream valid flags of the aligner (a two-by-sixteen array of single
-# bits) with the wrong flip-flops, and finds every register that reads
-# them different. Until it pairs them, this co-simulation compares those 40
-# registers of the RTL and of the final netlist in every cycle of one run
+# The sign-off command's comparison of the final netlist with the RTL
+# reports the stream valid flags of the aligner (a two-by-sixteen array of
+# single bits) and every register that reads them as different, while its
+# comparison with the synthesis netlist passes them (signoff/pending). This
+# co-simulation stands in: it compares those 40 registers of the RTL and of
+# the final netlist in every cycle of one run
 # (tests/dual-age/irc_slice_cosim_tb.sv); its selftest inverts the next
 # state of one valid flag in a copy of the netlist, which must fail.
 .PHONY: dual-age-cosim-slice dual-age-cosim-selftest
